@@ -65,6 +65,13 @@ set_input_delay {*}$boundary -min 0 $scan_inputs
 set_output_delay {*}$boundary -max [expr {$output_share * $core_period}] $scan_outputs
 set_output_delay {*}$boundary -min 0 $scan_outputs
 
+# Each partition's scan input reaches only the SI pin of its chain's first flop,
+# as the stitch builds it, and an SDFH flop takes SI only with SE high. With
+# scan_en held low in mission mode these paths carry nothing, so they are not
+# timed here. The partitions' views keep the arcs for shift, where they are
+# timed at the scan clock.
+set_false_path -to [get_pins {u_plane*/scan_in[*] u_forward/scan_in[*]}]
+
 # CLOCK DOMAIN CROSSINGS
 # Every crossing is bounded by one core period without clock latency, and its
 # hold check is dropped because the receiving side never samples it within one

@@ -26,6 +26,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # Flops and clock buffers come from the first threshold named.
@@ -62,8 +63,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # Flat timing at the top reads hold inside a block a few ps worse than here.
 export HOLD_SLACK_MARGIN = 12
 
+# ROUTING AND FINISHING
+# The SRAM macros have no layout in the kit, so the merge keeps their outlines
+# and pins from the LEF.
+export GDS_ALLOW_EMPTY = fakeram.*
+export SKIP_REPORT_METRICS = 1
+
 # HOOK DEPENDENCIES
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/scan_replace.tcl $(FLOW_SDC) $(LEVEL_BUILD)/floorplan.mk
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(LEVEL_BUILD)/macro_placement.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl

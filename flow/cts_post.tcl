@@ -1,71 +1,99 @@
 # SRAM CLOCK PINS
-# Each SRAM joins the nearest leaf buffer of the ungated register tree that
-# its clock net had before the tree was built.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# ungated register tree two levels above its leaves, the nearest such branch.
+# Its clock then arrives about one buffer ahead of the flops, which the read
+# path, the longer side of every SRAM path, takes as margin.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-proc tree_root {inst} {
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# Root net and depth of a tree buffer; an empty root for a buffer behind a gate.
+proc tree_position {inst} {
+  set depth 1
   set net [[$inst findITerm A] getNet]
   while {1} {
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return [$net getName]
+      return [list [$net getName] $depth]
     }
     if {![string match BUFx* [[$driver getMaster] getName]]} {
-      return ""
+      return [list "" 0]
     }
+    incr depth
     set net [[$driver findITerm A] getNet]
   }
 }
 
-proc drives_registers {inst} {
+proc output_net {inst} {
   foreach term [$inst getITerms] {
-    if {![$term isOutputSignal]} continue
-    foreach sink [[$term getNet] getITerms] {
-      set master [[$sink getInst] getMaster]
-      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        return 1
-      }
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
     }
   }
-  return 0
+  return NULL
 }
 
-set leaves {}
+set branches {}
+set deepest {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] && [drives_registers $inst]} {
-    dict lappend leaves [tree_root $inst] $inst
+  if {![string match clkbuf* [$inst getName]]} continue
+  lassign [tree_position $inst] root depth
+  if {$root eq ""} continue
+  dict lappend branches $root [list $depth $inst]
+  if {![dict exists $deepest $root] || [dict get $deepest $root] < $depth} {
+    dict set deepest $root $depth
   }
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst root
-  if {![dict exists $leaves $root]} {
-    utl::error FLW 931 "No leaf buffer of $root for [$inst getName]"
+  if {![dict exists $branches $root]} {
+    utl::error FLW 931 "No tree buffer on $root for [$inst getName]"
   }
+  set level [expr {max(1, [dict get $deepest $root] - 2)}]
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best NULL
   set best_distance 0
-  foreach leaf [dict get $leaves $root] {
-    set leaf_box [$leaf getBBox]
-    set dx [expr {([$leaf_box xMin] + [$leaf_box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2}]
-    set dy [expr {([$leaf_box yMin] + [$leaf_box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2}]
-    set distance [expr {abs($dx) + abs($dy)}]
+  foreach candidate [dict get $branches $root] {
+    lassign $candidate depth branch
+    if {$depth != $level} continue
+    set box [$branch getBBox]
+    set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
     if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
+      set best $branch
       set best_distance $distance
     }
   }
-  foreach term [$best getITerms] {
-    if {[$term isOutputSignal]} {
-      $pin connect [$term getNet]
-    }
+  if {$best eq "NULL"} {
+    utl::error FLW 933 "No level $level buffer on $root for [$inst getName]"
   }
-  utl::info FLW 932 "[$inst getName] clocked from [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away."
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [output_net $best]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 932 "[$inst getName] clocked through [$buffer getName] from [$best getName] (level $level), [format %.1f [expr {double($best_distance) / $dbu}]] um away."
+  incr index
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only now.

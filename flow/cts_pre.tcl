@@ -1,3 +1,8 @@
+# CLOCK WIRES
+# The platform estimates clock wires at M1-like resistance. The tree's trunks
+# are routed on M5 and M6, so the tree builder sizes against M5.
+set_wire_rc -clock -layer M5
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. Their clock pins leave the net for the tree build and join

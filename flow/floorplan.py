@@ -60,12 +60,14 @@ LEVELS = {
             Column("fakeram7_256x32", r"u_phasor\.", 0, "MY", 0.0),
         ]],
         row_gap=0.0,
+        # Mirrored copies stand above and below the die's centre line, so the
+        # broadcast pins take the south end of the strip-facing edge.
         pin_groups=[
-            ("right", 0.04, 0.20, ["core_rst_n", "test_mode", "scan_en", "scan_in[*]", "scan_out[*]"]),
-            ("right", 0.22, 0.48, ["bcast_valid", "bcast_first", "bcast_sample[*]", "bcast_kz[*]"]),
-            ("right", 0.52, 0.70, ["pass_start", "pass_depth[*]", "config_shift[*]",
+            ("right", 0.02, 0.13, ["bcast_valid", "bcast_first", "bcast_sample[*]", "bcast_kz[*]"]),
+            ("right", 0.16, 0.44, ["pass_start", "pass_depth[*]", "config_shift[*]",
                                    "table_write", "table_address[*]", "table_data[*]"]),
-            ("right", 0.70, 0.96, ["sum_valid", "sum_intensity[*]", "sum_square[*]"]),
+            ("right", 0.56, 0.78, ["sum_valid", "sum_intensity[*]", "sum_square[*]"]),
+            ("right", 0.80, 0.96, ["core_rst_n", "test_mode", "scan_en", "scan_in[*]", "scan_out[*]"]),
         ],
         clock_edge="right",
         clock_position=0.5,
@@ -90,17 +92,17 @@ LEVELS = {
             ],
         ],
         row_gap=6.0,
-        # The die's horizontal channel meets the unit's east edge 102 um above
-        # its south edge, so the spectrum port and the clock sit there.
+        # The die's horizontal channel meets the unit's east edge 81 to 93 um
+        # above its south edge, so the spectrum port and the clock sit there.
         pin_groups=[
             ("bottom", 0.10, 0.90, ["pixel_valid", "pixel_data[*]", "pixel_first", "pixel_ready",
                                     "frame_abort", "config_column_offset[*]", "config_row_offset[*]"]),
             ("right", 0.10, 0.20, ["core_rst_n", "test_mode", "scan_en", "scan_in[*]", "scan_out[*]"]),
-            ("right", 0.22, 0.62, ["spectrum_write", "spectrum_address[*]", "spectrum_data[*]",
+            ("right", 0.28, 0.37, ["spectrum_write", "spectrum_address[*]", "spectrum_data[*]",
                                    "spectrum_done"]),
         ],
         clock_edge="right",
-        clock_position=102.0 / 265.0,
+        clock_position=87.0 / 268.92,
     ),
 }
 

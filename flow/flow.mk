@@ -20,7 +20,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) abstract-$(level) cts-$(level) check-$(level) clean-$(level))
+STAGE_REPORT = $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \
+	REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=report_$(2)
+VIEW_CORNERS = slow typ fast
+
+.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) abstract-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) views-$(level) check-$(level) clean-$(level))
 
 # STAGES
 $(addprefix synth-,$(PARTITIONS)): synth-%:
@@ -36,11 +40,27 @@ $(addprefix floorplan-,$(PARTITIONS)): floorplan-%: synth-%
 
 $(addprefix place-,$(PARTITIONS)): place-%: floorplan-%
 	$(call ORFS,$*) place
-	$(call ORFS,$*) run RUN_SCRIPT=$(FLOW_REPO)/flow/report_place.tcl \
-		RUN_LOG_NAME_STEM=report_place
+	$(call STAGE_REPORT,$*,3_place)
 
 $(addprefix cts-,$(PARTITIONS)): cts-%: place-%
 	$(call ORFS,$*) cts
+	$(call STAGE_REPORT,$*,4_cts)
+
+$(addprefix grt-,$(PARTITIONS)): grt-%: cts-%
+	$(call ORFS,$*) grt
+	$(call STAGE_REPORT,$*,5_1_grt)
+
+$(addprefix route-,$(PARTITIONS)): route-%: grt-%
+	$(call ORFS,$*) route
+
+$(addprefix final-,$(PARTITIONS)): final-%: route-%
+	$(call ORFS,$*) finish
+	$(call STAGE_REPORT,$*,6_final)
+
+# Hand-off views: LEF, and Liberty for each corner in a session of its own.
+$(addprefix views-,$(PARTITIONS)): views-%: final-%
+	$(foreach corner,$(VIEW_CORNERS),$(call ORFS,$*) run RUN_SCRIPT=$(FLOW_REPO)/flow/write_views.tcl \
+		VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 # Placement-stage abstracts let the top be floorplanned and placed before the
 # partitions are routed; the slow view only, one corner a run.

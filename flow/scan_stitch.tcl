@@ -4,6 +4,8 @@
 # each port buffer gives way to the last flop of its chain.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
+# The top's own chains follow the partitions' on the scan ports.
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set band [expr {5 * [$block getDbUnitsPerMicron]}]
 
 proc driver_of {net} {
@@ -17,6 +19,30 @@ proc driver_of {net} {
 
 proc is_buffer {inst} {
   return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc port_centre {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    utl::error FLW 924 "$name is not a port"
+  }
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {members point excluded} {
+  lassign $point px py
+  set best NULL
+  foreach inst $members {
+    if {$excluded ne {} && [string match $excluded [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # FLOPS BY LOCATION
@@ -47,21 +73,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set ordered [lsort -integer -index 0 $ordered]
   set members [lmap item $ordered {lindex $item 2}]
 
-  # A chain must not end on a synchronizer's first stage, which would put
-  # the metastable flop on the scan output.
-  set end [lindex $members end]
-  if {[string match *stage_first* [$end getName]]} {
-    set members [lreplace $members end-1 end $end [lindex $members end-1]]
-  }
+  # The flops nearest the scan ports open and close the chain, so that the
+  # port paths stay short in both modes. A chain must not end on a
+  # synchronizer's first stage, which would put the metastable flop on the
+  # scan output.
+  set port_index [expr {$first_port + $chain}]
+  set head [nearest_flop $members [port_centre "scan_in\[$port_index\]"] {}]
+  set members [linsert [lsearch -all -inline -not -exact $members $head] 0 $head]
+  set tail_flop [nearest_flop [lrange $members 1 end] [port_centre "scan_out\[$port_index\]"] *stage_first*]
+  set members [concat [lsearch -all -inline -not -exact $members $tail_flop] [list $tail_flop]]
 
   # SCAN INPUT
-  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port [$block findBTerm "scan_in\[$port_index\]"]
   if {$port eq "NULL"} {
-    utl::error FLW 921 "scan_in\[$chain\] is not a port"
+    utl::error FLW 921 "scan_in\[$port_index\] is not a port"
   }
   set net [$port getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block "scan_in\[$port_index\]"]
     $port connect $net
   }
   foreach iterm [$net getITerms] {
@@ -85,9 +114,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # SCAN OUTPUT
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$port_index\]"]
   if {$port eq "NULL"} {
-    utl::error FLW 922 "scan_out\[$chain\] is not a port"
+    utl::error FLW 922 "scan_out\[$port_index\] is not a port"
   }
   set sink $port
   set tail [$port getNet]
@@ -106,7 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  puts $reports "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  puts $reports "chain $port_index length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $reports
 utl::info FLW 923 "Stitched $flop_count scan flops into $chains chains."

@@ -13,8 +13,13 @@ export NUM_CORES ?= 4
 PARTITION_RESULTS ?= $(BUILD_ROOT)/orfs/results/asap7
 PLANE_ENGINE_LEF ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine.lef
 PLANE_ENGINE_LIB ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine_slow.lib
+PLANE_ENGINE_FAST_LIB ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine_fast.lib
+PLANE_ENGINE_GDS ?= $(PARTITION_RESULTS)/plane_engine/base/6_final.gds
 FORWARD_UNIT_LEF ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit.lef
 FORWARD_UNIT_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_slow.lib
+FORWARD_UNIT_FAST_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_fast.lib
+FORWARD_UNIT_GDS ?= $(PARTITION_RESULTS)/forward_unit/base/6_final.gds
+RX_PHY_FAST_LIB ?= $(REPOSITORY)/views/rx_phy_ff.lib
 RX_PHY_LEF ?= $(REPOSITORY)/views/rx_phy.lef
 RX_PHY_LIB ?= $(REPOSITORY)/views/rx_phy_ss.lib
 PLATFORM_HOME ?= $(FLOW_HOME)/platforms
@@ -25,10 +30,14 @@ export ADDITIONAL_LEFS += $(SRAM_256X128_LEF) $(SRAM_256X64_LEF) \
   $(PLANE_ENGINE_LEF) $(FORWARD_UNIT_LEF) $(RX_PHY_LEF)
 # The engine's phasor SRAM wrapper stands among the RTL files, so its view is
 # read although the top holds no such SRAM.
-export ADDITIONAL_LIBS += $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x128.lib \
+SRAM_LIBS = $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x64.lib \
-  $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_256x32.lib \
-  $(PLANE_ENGINE_LIB) $(FORWARD_UNIT_LIB) $(RX_PHY_LIB)
+  $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS += $(SRAM_LIBS) $(PLANE_ENGINE_LIB) $(FORWARD_UNIT_LIB) $(RX_PHY_LIB)
+# Partition and SRAM layouts join the top's GDS. The PHY is a black box and
+# the SRAMs have no layout in the kit, so both keep their LEF outlines.
+export ADDITIONAL_GDS = $(PLANE_ENGINE_GDS) $(FORWARD_UNIT_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*|rx_phy
 
 # SYNTHESIS
 # Modules are kept whole, so that the receive logic and the strip's muxes
@@ -46,9 +55,14 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # CORNERS
-# Synthesis and placement run at the slow corner, where the SRAMs' typical
-# views stand in.
+# Synthesis maps at the slow corner. Later stages read both ends, each with the
+# partitions' view written at that corner alone.
 export CORNER = WC
+ifneq ($(wildcard $(PLANE_ENGINE_FAST_LIB)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_LIB) $(FORWARD_UNIT_LIB) $(RX_PHY_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_FAST_LIB) $(FORWARD_UNIT_FAST_LIB) $(RX_PHY_FAST_LIB)
+endif
 
 # FLOORPLAN
 # The outline, macro slots, keep-outs and bump lattice come from the
@@ -66,6 +80,13 @@ export RECEIVE_LOGIC ?= u_receive_fifo u_core_reset_word u_link_reset_word u_wor
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# SCAN
+# The top's own four chains take scan ports 12 to 15.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../scan_replace.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 12
+export SCAN_ENABLE_FREE = 1
+
 # POWER
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/ground_join.tcl
@@ -73,6 +94,20 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/ground_join.tcl
 # PLACEMENT
 export PLACE_DENSITY ?= 0.55
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../scan_stitch.tcl
+
+# CLOCK TREE
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/../cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/../cts_post.tcl
+export HOLD_SLACK_MARGIN = 12
+
+# FINISHING
+# M8 and M9 carry no resistance in the platform, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1
 
 # HOOK DEPENDENCIES
 TOP_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
@@ -80,3 +115,5 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_PLAN_DIR)/plan.tcl $(TOP_FLOW_DIR)/pins.
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW_DIR)/keepouts.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/ground_join.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl

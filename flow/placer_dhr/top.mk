@@ -20,7 +20,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: synth-placer_dhr floorplan-placer_dhr place-placer_dhr vdda-placer_dhr check-placer_dhr clean-placer_dhr
+TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/report_stage.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1)
+
+.PHONY: synth-placer_dhr floorplan-placer_dhr place-placer_dhr cts-placer_dhr grt-placer_dhr \
+	route-placer_dhr final-placer_dhr vdda-placer_dhr check-placer_dhr clean-placer_dhr
 
 synth-placer_dhr:
 	$(TOP_ORFS) synth
@@ -34,6 +38,24 @@ vdda-placer_dhr: floorplan-placer_dhr
 
 place-placer_dhr: floorplan-placer_dhr
 	$(TOP_ORFS) place
+	$(call TOP_STAGE_REPORT,3_place)
+
+# The top's tree balances against the partitions' final views, so the
+# partitions are finished first.
+cts-placer_dhr: place-placer_dhr
+	$(TOP_ORFS) cts
+	$(call TOP_STAGE_REPORT,4_cts)
+
+grt-placer_dhr: cts-placer_dhr
+	$(TOP_ORFS) grt
+	$(call TOP_STAGE_REPORT,5_1_grt)
+
+route-placer_dhr: grt-placer_dhr
+	$(TOP_ORFS) route
+
+final-placer_dhr: route-placer_dhr
+	$(TOP_ORFS) finish
+	$(call TOP_STAGE_REPORT,6_final)
 
 check-placer_dhr:
 	python3 $(TOP_REPO)/scripts/check_top_floorplan.py --build-root $(TOP_BUILD)
