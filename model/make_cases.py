@@ -35,6 +35,7 @@ MASK_OVERFLOW = 0x4C | 0x80          # dropped and refusals, and a nonzero overf
 WAIT_CYCLES = 250000                 # longer than a frame's transform and search
 
 SIDEBAND = scenes.COLUMN_OFFSET | (scenes.ROW_OFFSET << 8)
+SIDEBAND_LATER = 0x0B05
 RANGE_LOW = 0x0400
 RANGE_HIGH = 0xFC00
 HALF_WIDTH = 0x3000
@@ -206,6 +207,7 @@ class Case:
 KZ_CODES = scenes.kz_table()
 KZ_WORDS = link.kz_words(KZ_CODES)
 PHASOR_WORDS = link.phasor_words(*scenes.phasor_table())
+QUARTER_PHASOR_WORDS = link.phasor_words(*scenes.phasor_table(start=64))
 ZERO_KZ_WORDS = link.kz_words([0] * 4096)
 
 
@@ -263,7 +265,11 @@ def config():
                   % HALF_WIDTH)
     case.register(REG_SEED, 0x12340000 | SEED, "write SEED = %d with bits 31:16 set" % SEED)
     case.register(REG_LANE, 0xFFFFFF0F, "write LANE = 0x0F with bits 31:8 set")
-    case.table(TABLE_PHASOR, PHASOR_WORDS)
+
+    # A quarter turn on every phasor leaves the planes' power as it was in exact
+    # arithmetic, but moves the inverse FFT's saturated samples from the real
+    # part to the imaginary part.
+    case.table(TABLE_PHASOR, QUARTER_PHASOR_WORDS, note="load the phasor table a quarter turn ahead (128 words)")
     case.table(TABLE_KZ, KZ_WORDS)
     case.status()
     case.table(TABLE_KZ, KZ_WORDS, cut_after=600,
@@ -280,6 +286,8 @@ def config():
     case.run(1)
     case.frame(scenes.field_frame(30000), "frame: 40 scattered points at depth 30000, header bits 47:0 set",
                extra=0xFFFFFFFFFFFF)
+    case.register(REG_SIDEBAND, SIDEBAND_LATER, "write SIDEBAND = 0x%04X while the frame is transformed, "
+                  "which only a later frame takes" % SIDEBAND_LATER)
     case.wait()
     return case
 

@@ -60,9 +60,11 @@ def kz_table():
     return codes
 
 
-def phasor_table():
-    cosine = [math.floor(16384 * math.cos(2 * math.pi * i / 256) + 0.5) for i in range(256)]
-    sine = [math.floor(16384 * math.sin(2 * math.pi * i / 256) + 0.5) for i in range(256)]
+def phasor_table(start=0):
+    """Entry i holds the phasor of step i + start, 256 steps a turn."""
+    steps = [i + start for i in range(256)]
+    cosine = [math.floor(16384 * math.cos(2 * math.pi * step / 256) + 0.5) for step in steps]
+    sine = [math.floor(16384 * math.sin(2 * math.pi * step / 256) + 0.5) for step in steps]
     return np.array(cosine, dtype=np.int64), np.array(sine, dtype=np.int64)
 
 
