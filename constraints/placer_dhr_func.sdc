@@ -70,7 +70,7 @@ set_output_delay {*}$boundary -min 0 $scan_outputs
 # scan_en held low in mission mode these paths carry nothing, so they are not
 # timed here. The partitions' views keep the arcs for shift, where they are
 # timed at the scan clock.
-set_false_path -to [get_pins {u_plane*/scan_in[*] u_forward/scan_in[*]}]
+set_false_path -through [get_pins {u_plane*/scan_in[*] u_forward/scan_in[*]}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing is bounded by one core period without clock latency, and its
