@@ -7,7 +7,8 @@ LEVELS = plane_engine forward_unit placer_dhr
 include flow/flow.mk
 include flow/placer_dhr/top.mk
 
-.PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff
+.PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
+	scan scan-negative
 
 all: model-test cases-check design-check bench
 
@@ -38,6 +39,29 @@ mutants-%:
 # FOUR-STATE SIMULATION
 xcheck:
 	XCHECK_BUILD=$(BUILD_ROOT)/xcheck tests/xcheck/run.sh
+
+# SCAN SHIFT
+# Every chain of a level's final netlist is flushed in shift mode; the top
+# runs with its partitions' netlists linked in.
+ORFS_RESULTS = $(BUILD_ROOT)/orfs/results/asap7
+ORFS_REPORTS_ROOT = $(BUILD_ROOT)/orfs/reports/asap7
+
+scan: scan-plane_engine scan-forward_unit scan-placer_dhr
+
+scan-plane_engine scan-forward_unit: scan-%:
+	python3 scripts/scan_shift.py $* $(ORFS_RESULTS)/$*/base/6_final.v \
+		--report $(ORFS_REPORTS_ROOT)/$*/base/scan_chains.rpt --build $(BUILD_ROOT)/scan/$*
+
+scan-placer_dhr:
+	python3 scripts/scan_shift.py placer_dhr $(ORFS_RESULTS)/placer_dhr/base/6_final.v \
+		$(ORFS_RESULTS)/plane_engine/base/6_final.v $(ORFS_RESULTS)/forward_unit/base/6_final.v \
+		--build $(BUILD_ROOT)/scan/placer_dhr
+
+# A chain cut in the middle must fail the flush.
+scan-negative:
+	! python3 scripts/scan_shift.py plane_engine $(ORFS_RESULTS)/plane_engine/base/3_place.odb \
+		--break cut --build $(BUILD_ROOT)/scan/negative
+	grep -q "^FAIL chain 0: .* shifted bits differ" $(BUILD_ROOT)/scan/negative/scan_shift.rpt
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -65,6 +65,11 @@ step xcheck make xcheck
 # FLOW THROUGH GLOBAL PLACEMENT OF THE ENGINE, AND THE FLOORPLAN CHECK
 step flow_plane_engine make ci-flow BUILD_ROOT="$BUILD_ROOT"
 step floorplan_check_fails_on_bad_input make check-floorplan-negative BUILD_ROOT="$BUILD_ROOT"
+step scan_shift_plane_engine python3 scripts/scan_shift.py plane_engine \
+  "$BUILD_ROOT/orfs/results/asap7/plane_engine/base/3_place.odb" \
+  --report "$BUILD_ROOT/orfs/reports/asap7/plane_engine/base/scan_chains.rpt" \
+  --build "$BUILD_ROOT/scan/plane_engine_place"
+step scan_shift_fails_on_bad_input make scan-negative BUILD_ROOT="$BUILD_ROOT"
 
 # CONSTRAINTS OF EVERY LEVEL
 step early_plane_engine signoff_step "$LOGS/early_plane_engine" signoff/plane_engine.toml \
