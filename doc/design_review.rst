@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
 named by their case (``+case=NAME``). A cover marked as open has not run yet
-and stands in the pending list until it has.
+and stands in the pending list until it has. DR-17 was found later, at the
+top's placement (R08).
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,8 @@ and stands in the pending list until it has.
      - low
      - A carrier multiplies the input by ``exp(-2 pi i c x / 128)`` before each transform, so the kept bins are always the even output positions; the spectrum is stored in bit-reversed order, and the engine's decimation-in-time transform takes it as it comes.
      - bench ``workload`` against the model
+   * - DR-17
+     - The register write crosses the die in one cycle: the header word at the receive FIFO beside the PHY is decoded and written into the register file in the strip, some 400 um away, and arrives at 1,067.5 ps against 882.7 ps required at SS (-184.8 ps, R08). A station alone would let the header after a write of 1 to RUN still meet RUN at 0.
+     - high
+     - The write strobe, address and data and the table-flag pulses leave the parser through one register station. The parser takes no header in the cycle after a register write, so the next header meets the new RUN value and a status record after a refused write counts the refusal.
+     - placed timing of the top at SS (open); bench ``config``, ``malformed``

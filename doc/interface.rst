@@ -512,6 +512,8 @@ Requests that meet
      - taken at once; SIDEBAND takes effect at the next frame's first pixel, RANGE, HALF_WIDTH, ENGINE_SHIFT and the seed at the next search; a RANGE write makes the next search use the SEED register
    * - two register writes to one address
      - the later one holds
+   * - a packet that follows a register write at once
+     - the packet sees the written value: after a write of 1 to RUN a frame header can be accepted and a table packet is refused, and a status record after a refused write counts the refusal
    * - ``result_ready`` held low
      - records stay in the result FIFO; with four records queued the next search waits at its end, and frames that then find no free half are dropped and counted
    * - status request while the result FIFO is full

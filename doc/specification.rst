@@ -91,6 +91,14 @@ pulses ``frame_abort``, the forward unit discards it and returns to idle, and
 the reserved spectrum half is freed. The next complete frame is then
 processed normally.
 
+A register write leaves the parser through one register station, because the
+register file is placed in the strip, far from the receive FIFO. The set and
+clear pulses of the table-valid flags take the same station. A written
+register holds its new value from the second cycle after the parser takes the
+header. To keep packets in order, the parser takes no header in the cycle
+after a register write. The next header then meets the new RUN value, and a
+status request that follows a refused RUN write reports the refusal.
+
 Forward unit
 ~~~~~~~~~~~~
 

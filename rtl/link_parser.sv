@@ -97,7 +97,9 @@ module link_parser
 
   // WORD TAKE
   // Headers wait for the phasor hold to drain, so a later table header or a
-  // link reset never meets a half-written phasor word.
+  // link reset never meets a half-written phasor word. They also wait while a
+  // register write stands in the station, so the next header sees the new
+  // RUN value and a status request queued after it counts its refusal.
   logic take_header;
   logic take_data;
   logic data_ready;
@@ -110,7 +112,7 @@ module link_parser
     endcase
   end
 
-  assign take = head_valid & ~reset & (head_control ? ~hold_valid : data_ready);
+  assign take = head_valid & ~reset & (head_control ? ~hold_valid & ~register_write : data_ready);
   assign take_header = take & head_control;
   assign take_data = take & ~head_control;
 
@@ -129,14 +131,37 @@ module link_parser
   assign frame_accept = take_header & is_frame & run & kz_table_valid & phasor_table_valid & frame_room;
   assign pixel_word_push = take_data & (state == FRAME_LOAD);
 
-  assign register_write = take_header & is_register & address_used & (header_field[2:0] != REG_STATUS_REQUEST[2:0]);
-  assign register_address = header_field[2:0];
-  assign register_data = head_data[31:0];
+  // REGISTER FILE STATION
+  // The register file is placed in the strip, far from the receive FIFO, so
+  // the register write and the table-flag pulses leave the parser registered.
+  logic       register_write_next;
+  logic [1:0] table_clear_next;
+  logic [1:0] table_set_next;
 
-  assign table_clear[0] = take_header & is_table & table_known & ~header_field[0] & table_allowed;
-  assign table_clear[1] = take_header & is_table & table_known & header_field[0] & table_allowed;
-  assign table_set[0] = take_data & (state == KZ_LOAD) & last_word;
-  assign table_set[1] = hold_emit & hold_second & (hold_index == PHASOR_LAST[6:0]);
+  assign register_write_next = take_header & is_register & address_used & (header_field[2:0] != REG_STATUS_REQUEST[2:0]);
+  assign table_clear_next[0] = take_header & is_table & table_known & ~header_field[0] & table_allowed;
+  assign table_clear_next[1] = take_header & is_table & table_known & header_field[0] & table_allowed;
+  assign table_set_next[0] = take_data & (state == KZ_LOAD) & last_word;
+  assign table_set_next[1] = hold_emit & hold_second & (hold_index == PHASOR_LAST[6:0]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      register_write <= 1'b0;
+      table_clear <= 2'd0;
+      table_set <= 2'd0;
+    end else begin
+      register_write <= register_write_next;
+      table_clear <= table_clear_next;
+      table_set <= table_set_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (register_write_next) begin
+      register_address <= header_field[2:0];
+      register_data <= head_data[31:0];
+    end
+  end
 
   // EVENTS
   logic cut_short;
