@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/placer_dhr/top.mk
 
 .PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
-	scan scan-negative
+	scan scan-negative ir flat-timing
 
 all: model-test cases-check design-check bench
 
@@ -62,6 +62,28 @@ scan-negative:
 	! python3 scripts/scan_shift.py plane_engine $(ORFS_RESULTS)/plane_engine/base/3_place.odb \
 		--break cut --build $(BUILD_ROOT)/scan/negative
 	grep -q "^FAIL chain 0: .* shifted bits differ" $(BUILD_ROOT)/scan/negative/scan_shift.rpt
+
+# STATIC IR WITH EXACT CURRENTS
+# The partitions run first: the top charges each with the power its own run
+# measured and adds its drop to the top's.
+IR_BUILD = $(BUILD_ROOT)/ir
+
+ir: ir-placer_dhr
+
+ir-plane_engine ir-forward_unit: ir-%:
+	python3 scripts/ir_exact.py --odb $(ORFS_RESULTS)/$*/base/6_final.odb --out $(IR_BUILD)/$*
+
+ir-placer_dhr: ir-plane_engine ir-forward_unit
+	python3 scripts/ir_exact.py --odb $(ORFS_RESULTS)/placer_dhr/base/6_final.odb \
+		--plan-dir $(BUILD_ROOT)/placer_dhr/plan \
+		--liberty $(ORFS_RESULTS)/plane_engine/base/plane_engine_slow.lib \
+		--liberty $(ORFS_RESULTS)/forward_unit/base/forward_unit_slow.lib \
+		--partition plane_engine=$(IR_BUILD)/plane_engine --partition forward_unit=$(IR_BUILD)/forward_unit \
+		--out $(IR_BUILD)/placer_dhr
+
+# FLAT TIMING
+flat-timing:
+	python3 scripts/flat_timing.py --results $(ORFS_RESULTS) --out $(BUILD_ROOT)/flat_timing
 
 # CONTINUOUS INTEGRATION
 ci:

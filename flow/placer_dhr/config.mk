@@ -58,7 +58,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Synthesis maps at the slow corner. Later stages read both ends, each with the
 # partitions' view written at that corner alone.
 export CORNER = WC
-ifneq ($(wildcard $(PLANE_ENGINE_FAST_LIB)),)
+ifeq ($(words $(wildcard $(PLANE_ENGINE_FAST_LIB) $(FORWARD_UNIT_FAST_LIB))),2)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_LIB) $(FORWARD_UNIT_LIB) $(RX_PHY_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_FAST_LIB) $(FORWARD_UNIT_FAST_LIB) $(RX_PHY_FAST_LIB)
