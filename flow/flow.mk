@@ -24,7 +24,7 @@ STAGE_REPORT = $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.t
 	REPORT_STAGE=$(2) RUN_LOG_NAME_STEM=report_$(2)
 VIEW_CORNERS = slow typ fast
 
-.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) abstract-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) views-$(level) check-$(level) clean-$(level))
+.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) abstract-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level) views-$(level) handoff-$(level) check-$(level) clean-$(level))
 
 # STAGES
 $(addprefix synth-,$(PARTITIONS)): synth-%:
@@ -66,6 +66,20 @@ $(addprefix views-,$(PARTITIONS)): views-%: final-%
 # partitions are routed; the slow view only, one corner a run.
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 	$(call ORFS,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+
+# Hand-off set of a level: GDS, LEF, Liberty at each corner, netlist, SPEF
+# and the constraints of both modes.
+HANDOFF = $(FLOW_BUILD)/handoff
+handoff-files = $(FLOW_BUILD)/orfs/results/asap7/$(1)/base/6_final.gds \
+	$(FLOW_BUILD)/orfs/results/asap7/$(1)/base/$(1).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/orfs/results/asap7/$(1)/base/$(1)_$(corner).lib) \
+	$(FLOW_BUILD)/orfs/results/asap7/$(1)/base/6_final.v \
+	$(FLOW_BUILD)/orfs/results/asap7/$(1)/base/6_final.spef \
+	$(FLOW_REPO)/constraints/$(1)_func.sdc $(FLOW_REPO)/constraints/$(1)_shift.sdc
+
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: views-%
+	mkdir -p $(HANDOFF)/$*
+	cp $(call handoff-files,$*) $(HANDOFF)/$*/
 
 $(addprefix check-,$(PARTITIONS)): check-%: place-%
 	python3 $(FLOW_REPO)/scripts/check_floorplan.py $* --stage place --build-root $(FLOW_BUILD)

@@ -20,6 +20,7 @@ FORWARD_UNIT_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_slow.lib
 FORWARD_UNIT_FAST_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_fast.lib
 FORWARD_UNIT_GDS ?= $(PARTITION_RESULTS)/forward_unit/base/6_final.gds
 RX_PHY_FAST_LIB ?= $(REPOSITORY)/views/rx_phy_ff.lib
+RX_PHY_TYP_LIB ?= $(REPOSITORY)/views/rx_phy_tt.lib
 RX_PHY_LEF ?= $(REPOSITORY)/views/rx_phy.lef
 RX_PHY_LIB ?= $(REPOSITORY)/views/rx_phy_ss.lib
 PLATFORM_HOME ?= $(FLOW_HOME)/platforms
@@ -62,6 +63,8 @@ ifeq ($(words $(wildcard $(PLANE_ENGINE_FAST_LIB) $(FORWARD_UNIT_FAST_LIB))),2)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_LIB) $(FORWARD_UNIT_LIB) $(RX_PHY_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_FAST_LIB) $(FORWARD_UNIT_FAST_LIB) $(RX_PHY_FAST_LIB)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PLANE_ENGINE_LIB:_slow.lib=_typ.lib) \
+  $(FORWARD_UNIT_LIB:_slow.lib=_typ.lib) $(RX_PHY_TYP_LIB)
 endif
 
 # FLOORPLAN

@@ -207,6 +207,16 @@ def plan_power(args, plan):
                     continue
                 bumps[net].append([round(x, 3), round(y, 3)])
 
+    # PHY VDD BUMP
+    # The PHY's VDD pins lie in the band east of the analog mesh, where the
+    # lattice leaves no pad near them, so one VDD pad of its own sits there.
+    phy = plan["phy"]["box"]
+    local = box(analog[2] + 2, phy[1], analog[2] + 2 + pad, phy[1] + pad)
+    local = box(local[0], (phy[1] + phy[3] - pad) / 2, local[2], (phy[1] + phy[3] + pad) / 2)
+    taken = [box(x - pad / 2, y - pad / 2, x + pad / 2, y + pad / 2) for points in bumps.values() for x, y in points]
+    if not any(overlaps(local, other) for other in taken):
+        bumps["VDD"].append([round((local[0] + local[2]) / 2, 3), round((local[1] + local[3]) / 2, 3)])
+
     # ANALOG BUMPS
     # Two VDDA and two VSS pads on a local lattice over the PHY, on the
     # diagonals so that every pad sits over both nets' straps.
@@ -282,7 +292,7 @@ def write_sources(out, power):
     write_if_changed(os.path.join(out, "power_sources.toml"), text)
     # PDNSim takes the same points, each as a square a strap wide.
     for net, points in power["sources"].items():
-        volts = 0.0 if net == "VSS" else 0.7
+        volts = 0.0 if net == "VSS" else 0.63
         text = "".join(f"{x},{y},1.6,{volts}\n" for layer, x, y in points)
         write_if_changed(os.path.join(out, f"{net.lower()}.vsrc"), text)
 

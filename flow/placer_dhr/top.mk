@@ -24,13 +24,31 @@ TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/report_stage.tcl 
 	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1)
 
 .PHONY: synth-placer_dhr floorplan-placer_dhr place-placer_dhr cts-placer_dhr grt-placer_dhr \
-	route-placer_dhr final-placer_dhr vdda-placer_dhr check-placer_dhr clean-placer_dhr
+	route-placer_dhr final-placer_dhr views-placer_dhr handoff-placer_dhr vdda-placer_dhr \
+	check-placer_dhr clean-placer_dhr
 
 synth-placer_dhr:
 	$(TOP_ORFS) synth
 
 floorplan-placer_dhr: synth-placer_dhr
 	$(TOP_ORFS) floorplan
+
+# The subsystem's own views for chip integration, one corner a session.
+views-placer_dhr: final-placer_dhr
+	$(foreach corner,slow typ fast,$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/write_views.tcl \
+		VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+
+handoff-placer_dhr: views-placer_dhr
+	mkdir -p $(TOP_BUILD)/handoff/placer_dhr
+	cp $(TOP_BUILD)/orfs/results/asap7/placer_dhr/base/6_final.gds \
+		$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base/placer_dhr.lef \
+		$(foreach corner,slow typ fast,$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base/placer_dhr_$(corner).lib) \
+		$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base/6_final.v \
+		$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base/6_final.spef \
+		$(TOP_REPO)/constraints/placer_dhr_func.sdc $(TOP_REPO)/constraints/placer_dhr_shift.sdc \
+		$(TOP_REPO)/views/rx_phy.lef $(TOP_REPO)/views/rx_phy_ss.lib $(TOP_REPO)/views/rx_phy_tt.lib \
+		$(TOP_REPO)/views/rx_phy_ff.lib $(TOP_REPO)/rtl/rx_phy.sv \
+		$(TOP_BUILD)/handoff/placer_dhr/
 
 vdda-placer_dhr: floorplan-placer_dhr
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/vdda_resistance.tcl \
