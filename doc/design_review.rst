@@ -101,4 +101,4 @@ top's placement (R08).
      - The register write crosses the die in one cycle: the header word at the receive FIFO beside the PHY is decoded and written into the register file in the strip, some 400 um away, and arrives at 1,067.5 ps against 882.7 ps required at SS (-184.8 ps, R08). A station alone would let the header after a write of 1 to RUN still meet RUN at 0.
      - high
      - The write strobe, address and data and the table-flag pulses leave the parser through one register station. The parser takes no header in the cycle after a register write, so the next header meets the new RUN value and a status record after a refused write counts the refusal.
-     - placed timing of the top at SS (open); bench ``config``, ``malformed``
+     - placed timing of the top at SS (open); bench ``overflow`` (back-to-back headers after RUN and status writes)

@@ -33,6 +33,7 @@ MASK_COMPARE = 0xFC                  # every byte of word 1 but the search cycle
 MASK_OVERFLOW = 0x4C | 0x80          # dropped and refusals, and a nonzero overflow field
 
 WAIT_CYCLES = 250000                 # longer than a frame's transform and search
+QUEUE_WORDS = 16                     # frame words before a cut, at 4 ns
 
 SIDEBAND = scenes.COLUMN_OFFSET | (scenes.ROW_OFFSET << 8)
 SIDEBAND_LATER = 0x0B05
@@ -157,10 +158,11 @@ class Case:
             self.send(False, word)
 
     def frame(self, pixels, note, blocked=False, cut_after=None, overflow_after=None, end=True,
-              end_before=0, extra=0):
+              end_before=0, extra=0, paced=True):
         words = link.pixel_words(pixels)
         count = len(words) if cut_after is None else cut_after
-        self.line(OP_FRAME)
+        if paced:
+            self.line(OP_FRAME)
         self.step(note if cut_after is None else "%s, first %d words" % (note, count))
         before = self.device.accepted
         self.send(True, link.header(link.TYPE_FRAME) | (extra & 0xFFFFFFFFFFFF), blocked)
@@ -432,6 +434,21 @@ def overflow():
     case.wait()
     case.frame(scenes.field_frame(30000), "frame: words at 4 ns overflow the receive FIFO", overflow_after=40)
     case.idle(16)
+    case.status(mask=MASK_OVERFLOW)
+    case.wait()
+
+    # Frame words queue in the receive FIFO at this word rate, so the packets
+    # sent behind a frame cut short reach the parser in consecutive cycles and
+    # meet the hold after each register write.
+    case.frame(scenes.point_frame(40000), "frame 1: point object, words queue", cut_after=QUEUE_WORDS)
+    case.run(0)
+    case.run(1)
+    case.frame(scenes.point_frame(40000), "frame 2: header right behind RUN = 1, accepted, words queue",
+               cut_after=QUEUE_WORDS, paced=False)
+    case.run(0)
+    case.table(TABLE_KZ, KZ_WORDS, cut_after=0,
+               note="wavenumber table header right behind RUN = 0, taken, then cut at once")
+    case.register(REG_RUN, 1, "write RUN = 1, refused with the wavenumber table invalid")
     case.status(mask=MASK_OVERFLOW)
     case.wait()
     return case
