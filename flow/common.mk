@@ -33,10 +33,11 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# With the empty adder map every adder is a ripple, which put a 10-bit square
-# at 940 ps; wrapped operators give Booth multipliers and prefix adders.
-export SWAP_ARITH_OPERATORS = 1
-export OPENROAD_HIERARCHICAL = 1
+# Booth multipliers and Kogge-Stone carry chains, mapped flat. Wrapped
+# operators (SWAP_ARITH_OPERATORS) left 1,380 endpoints behind the operator
+# modules untimed in the flow's hierarchical database, so repair never saw
+# them, while sign-off, reading the layout flat, found them 193 ps short.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # FLOORPLAN

@@ -127,6 +127,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [driver_of $tail]
   }
   $sink disconnect
+  if {$sink eq $port} {
+    # A port with no buffer of its own gets one, so that the last flop's
+    # output is not loaded by the pin and the wire to it.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$port_index"]
+    set port_net [odb::dbNet_create $block "scan_out_$port_index"]
+    lassign [port_centre "scan_out\[$port_index\]"] px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set sink [$buffer findITerm A]
+  }
   $sink connect $net
   if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
     if {[llength [$tail getITerms]] == 1 && [llength [$tail getBTerms]] == 0} {

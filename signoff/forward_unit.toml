@@ -54,3 +54,10 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Every partition carries test_mode by the port plan; here the clock gates
+# take scan_en as their test enable, so nothing reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a common partition port; the clock gates' test enable is scan_en"

@@ -53,6 +53,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # CORNERS
