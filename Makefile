@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/placer_dhr/top.mk
 
 .PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
-	scan scan-negative ir flat-timing
+	scan scan-negative ir flat-timing check-final
 
 all: model-test cases-check design-check bench
 
@@ -24,6 +24,22 @@ cases-check: cases
 
 design-check:
 	python3 scripts/design_json.py --check
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the partitions first, then the command at
+# each level and the project's own scripts. Run with -k to see every miss.
+signoff: signoff-placer_dhr scan ir flat-timing check-final check-final-negative
+
+signoff-plane_engine signoff-forward_unit: signoff-%: views-%
+	signoff run signoff/$*.toml -j 4 --record --out $(SIGNOFF_OUT)/$*
+
+signoff-placer_dhr: signoff-plane_engine signoff-forward_unit views-placer_dhr
+	signoff run signoff/placer_dhr.toml -j 4 --record --out $(SIGNOFF_OUT)/placer_dhr
+
+check-final: views-plane_engine views-forward_unit final-placer_dhr
+	python3 scripts/check_floorplan.py plane_engine --stage final --build-root $(BUILD_ROOT)
+	python3 scripts/check_floorplan.py forward_unit --stage final --build-root $(BUILD_ROOT)
+	python3 scripts/check_top_floorplan.py --stage final --build-root $(BUILD_ROOT)
 
 # FUNCTION
 bench: $(addprefix bench-,$(LEVELS))

@@ -51,7 +51,7 @@ Top-level ports
      - out
      - 16
      - ``core_clk``
-     - scan chain outputs, 0 outside scan
+     - scan chain outputs; each follows the last flop of its chain, also outside scan
    * - ``result_data``
      - out
      - 64

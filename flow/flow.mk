@@ -117,5 +117,18 @@ check-floorplan-negative:
 		> $(FLOW_BUILD)/negative/check.log 2>&1
 	grep "^FAIL routing layers" $(FLOW_BUILD)/negative/check.log
 
+# The final check must fail on a copy of the engine's finished database in
+# which one signal wire is lifted to M7; this target succeeds only if it does.
+.PHONY: check-final-negative
+check-final-negative:
+	mkdir -p $(FLOW_BUILD)/negative
+	openroad -python -exit $(FLOW_REPO)/scripts/routed_layout.py lift \
+		$(FLOW_BUILD)/orfs/results/asap7/plane_engine/base/6_final.odb \
+		$(FLOW_BUILD)/negative/6_final_m7.odb --layer M7 > $(FLOW_BUILD)/negative/lift.log 2>&1
+	! python3 $(FLOW_REPO)/scripts/check_floorplan.py plane_engine --stage final \
+		--build-root $(FLOW_BUILD) --odb $(FLOW_BUILD)/negative/6_final_m7.odb --work $(FLOW_BUILD)/negative \
+		> $(FLOW_BUILD)/negative/check_final.log 2>&1
+	grep "^FAIL signal wire layers" $(FLOW_BUILD)/negative/check_final.log
+
 # An including makefile keeps its own default goal.
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from routed_layout import parse_clock_report
+
 REPO = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
@@ -17,7 +19,9 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 UTILIZATION_TOLERANCE = 0.06           # placed against planned, absolute
 CLOCK_PIN_TOLERANCE = 1.0              # um
 SLVT_LIMIT = 0.28
-STAGES = {"gp": "3_3_place_gp.odb", "place": "3_place.odb"}
+STAGES = {"gp": "3_3_place_gp.odb", "place": "3_place.odb", "grt": "5_1_grt.odb", "final": "6_final.odb"}
+ROUTED = ("grt", "final")
+INSERTION_LIMIT = 200.0                # ps at SS, partition clock pin to sinks
 
 DUMP_TCL = r"""
 proc json_string {text} {
@@ -49,6 +53,7 @@ puts $out "\"core\": \[[expr {[$core xMin]/$micron}], [expr {[$core yMin]/$micro
 set macros {}
 set cells {}
 set cell_area 0.0
+set fill_area 0.0
 set cell_count 0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -70,6 +75,9 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
   set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    set fill_area [expr {$fill_area + $area}]
+  }
   incr cell_count
   set physical [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]}]
   set open_supply 0
@@ -82,6 +90,7 @@ foreach inst [$block getInsts] {
 puts $out "\"macros\": \[[join $macros ",\n"]\],"
 puts $out "\"cells\": \[[join $cells ",\n"]\],"
 puts $out "\"cell_area\": $cell_area,"
+puts $out "\"fill_area\": $fill_area,"
 puts $out "\"unplaced\": $unplaced,"
 set legal [expr {![catch {check_placement -verbose} message]}]
 puts $out "\"legal\": $legal, \"legal_message\": [json_string [expr {$legal ? {} : $message}]],"
@@ -320,24 +329,36 @@ def port_matches(name, patterns):
     return False
 
 
-def check_layout(report, data, plan, settings, stage):
+def check_layout(report, data, plan, settings, stage, start=None):
     die, core = data["die"], data["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in data["macros"])
-    utilization = (data["cell_area"] + macro_area) / core_area
-    report.check("utilization", abs(utilization - plan.utilization) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.1f}% of the core, planned {100 * plan.utilization:.0f}%"
-                 f" +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    if stage in ROUTED:
+        # The start target holds for the floorplan's sizing; the routed figure
+        # leaves out the fill and decap cells, which cover every free site.
+        report.check("start utilization", start is not None and abs(start - plan.utilization) <= UTILIZATION_TOLERANCE,
+                     f"{100 * start:.1f}% of the core as the floorplan sized it, target {100 * plan.utilization:.0f}%"
+                     f" +/- {100 * UTILIZATION_TOLERANCE:.0f} points" if start is not None else "no floorplan figure")
+        utilization = (data["cell_area"] - data["fill_area"] + macro_area) / core_area
+        report.check(f"{stage} utilization", True,
+                     f"{100 * utilization:.1f}% of the core without fill and decap cells (reported, no limit)")
+    else:
+        utilization = (data["cell_area"] + macro_area) / core_area
+        report.check("utilization", abs(utilization - plan.utilization) <= UTILIZATION_TOLERANCE,
+                     f"{100 * utilization:.1f}% of the core, planned {100 * plan.utilization:.0f}%"
+                     f" +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
     report.check("placement", data["unplaced"] == 0, f"{data['unplaced']} instances unplaced")
-    if stage == "place":
+    if stage != "gp":
         report.check("legal placement", bool(data["legal"]),
                      "check_placement is clean" if data["legal"] else data["legal_message"])
 
+    # Tap, endcap, fill and decap cells count on neither side of the share.
     logic = [cell for cell in data["cells"] if not cell[5]]
     slvt = sum(1 for cell in logic if cell[0].endswith("_ASAP7_75t_SL"))
     share = slvt / len(logic) if logic else 1.0
     report.check("SLVT share", share <= SLVT_LIMIT,
-                 f"{slvt} of {len(logic)} cells ({100 * share:.1f}%), limit {100 * SLVT_LIMIT:.0f}%")
+                 f"{slvt} of {len(logic)} cells ({100 * share:.1f}%), limit {100 * SLVT_LIMIT:.0f}%"
+                 f", {len(data['cells']) - len(logic)} physical-only cells not counted")
 
     # MACROS
     planned = [column for row in plan.rows for column in row]
@@ -459,6 +480,69 @@ def check_layout(report, data, plan, settings, stage):
                  f"{chained} of {data['scan_flops']} scan flops on chains, {len(data['plain_flops'])} flops without scan")
 
 
+def start_utilization(floorplan, level, stat_text, core):
+    """The floorplan generator's figure, from the synthesized area and the core."""
+    cell_area, flops = floorplan.standard_area(stat_text)
+    placed = (cell_area + flops * floorplan.SCAN_GROWTH) * floorplan.PLACEMENT_GROWTH
+    return (placed + floorplan.macro_area(level)) / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def layer_order(name):
+    return LAYERS.index(name) if name in LAYERS else len(LAYERS)
+
+
+def check_routing(report, summary, stage):
+    allowed = LAYERS[:LAYERS.index(PARTITION_TOP_LAYER) + 1]
+    routing = summary["routing"]
+    if routing["wired"]:
+        used, source = routing["layers"], (f"{routing['wired']} of {routing['nets']} signal nets wired,"
+                                           f" {len(routing['open'])} with two or more pins unwired")
+    elif stage == "grt":
+        used, source = summary["guides"], "global-route guides, no detailed wire yet"
+    else:
+        report.check("signal wire layers", False, f"none of {routing['nets']} signal nets has a detailed wire")
+        return
+    if not used:
+        report.check("signal wire layers", False, f"no signal routing in the database ({source})")
+        return
+    high = [layer for layer in used if layer not in allowed]
+    counts = ", ".join(f"{layer} {used[layer]}" for layer in sorted(used, key=layer_order))
+    # A net without its wire at the end could stand on any layer.
+    unread = routing["open"] if stage == "final" else []
+    report.check("signal wire layers", not high and not unread,
+                 f"{source}; {'shapes' if routing['wired'] else 'guides'} by layer {counts}; allowed M1 to {PARTITION_TOP_LAYER}"
+                 + "".join(f"; {layer} first on {routing['examples'].get(layer, 'a guide')}" for layer in high)
+                 + (f"; unwired {', '.join(unread[:3])}" if unread else ""))
+
+
+def check_clock(report, text, name):
+    parsed = parse_clock_report(text)
+    latency = parsed["latency"].get("core_clk", {}).get("rise-rise")
+    if latency is None:
+        report.missing("clock insertion", f"core_clk rise latency in {name}")
+    else:
+        low, high = latency[:2]
+        report.check("clock insertion", high < INSERTION_LIMIT,
+                     f"{low:.1f} to {high:.1f} ps from core_clk to the register clock pins at SS,"
+                     f" limit {INSERTION_LIMIT:.0f} ps")
+    skew = parsed["skew"].get("core_clk")
+    if skew is None or latency is None:
+        report.missing("clock skew", f"core_clk setup skew in {name}")
+    else:
+        spread = latency[2] if len(latency) > 2 else latency[1] - latency[0]
+        report.check("clock skew", True,
+                     f"{skew:.1f} ps setup skew with uncertainty, {spread:.1f} ps latency spread"
+                     " (reported, no limit)")
+
+
+def run_helper(arguments, log):
+    helper = Path(__file__).resolve().parent / "routed_layout.py"
+    result = subprocess.run(["openroad", "-python", "-exit", str(helper)] + arguments,
+                            capture_output=True, text=True, timeout=3600)
+    log.write_text(result.stdout + result.stderr)
+    return result.returncode
+
+
 def check_timing_setup(report, output, mode):
     """Constraint checks from an openroad session's log."""
     sdc = re.search(r"CHECK-SDC-BEGIN.*?\n(.*?)CHECK-SDC-END", output, re.DOTALL)
@@ -482,15 +566,18 @@ def main():
     parser.add_argument("--build-root", type=Path, default=REPO / "build")
     parser.add_argument("--stage", choices=sorted(STAGES), default="place",
                         help="place: the placed database; gp: the database after global placement, "
-                             "with the constraint and supply checks that CI makes")
+                             "with the constraint and supply checks that CI makes; final: the finished "
+                             "database with its wires and stage reports; grt: the same on global routing")
     parser.add_argument("--config", type=Path, help="level config (default flow/LEVEL/config.mk)")
     parser.add_argument("--odb", type=Path, help="database (default the ORFS result of the stage)")
     parser.add_argument("--constraints", type=Path, default=REPO / "constraints",
                         help="folder of the LEVEL_MODE.sdc files")
+    parser.add_argument("--work", type=Path, help="folder for the check's own dumps and logs (default BUILD/LEVEL)")
     arguments = parser.parse_args()
 
     report = Report()
-    plan = load_floorplan_plan().LEVELS[arguments.level]
+    floorplan = load_floorplan_plan()
+    plan = floorplan.LEVELS[arguments.level]
     config = arguments.config or REPO / "flow" / arguments.level / "config.mk"
     build = arguments.build_root.resolve()
     orfs = build / "orfs"
@@ -498,12 +585,16 @@ def main():
     logs = orfs / "logs" / "asap7" / arguments.level / "base"
     reports = orfs / "reports" / "asap7" / arguments.level / "base"
     odb = arguments.odb or results / STAGES[arguments.stage]
-    work = build / arguments.level
+    stage_reports = build / arguments.level
+    work = arguments.work.resolve() if arguments.work else stage_reports
 
     required = [config, odb, reports / "scan_chains.rpt"]
     required += [logs / name for name in ("2_1_floorplan.log", "2_4_floorplan_pdn.log", "3_3_place_gp.log")]
     if arguments.stage == "place":
-        required += [logs / "3_5_place_dp.log", work / "place_timing.rpt"]
+        required += [logs / "3_5_place_dp.log", stage_reports / "place_timing.rpt"]
+    if arguments.stage in ROUTED:
+        required += [reports / "synth_stat.txt", stage_reports / f"{arguments.stage}_timing.rpt",
+                     stage_reports / f"{arguments.stage}_clock.rpt"]
     missing = [path for path in required if not path.exists()]
     for path in missing:
         report.missing("input", str(path))
@@ -512,9 +603,9 @@ def main():
 
     work.mkdir(parents=True, exist_ok=True)
     settings = read_settings(config)
-    sections = {"place_timing.rpt": ["wns", "tns"]} if arguments.stage == "place" else {}
+    sections = {f"{arguments.stage}_timing.rpt": ["wns", "tns"]} if arguments.stage != "gp" else {}
     for name, words in sections.items():
-        text = (work / name).read_text()
+        text = (stage_reports / name).read_text()
         for word in words:
             report.check(f"report {name} {word}", re.search(rf"(?mi)^{word}\b", text) is not None,
                          "section present" if re.search(rf"(?mi)^{word}\b", text) else "section missing")
@@ -534,7 +625,25 @@ def main():
         report.check("database dump", False, f"openroad exited {code}; see {work / f'check_{arguments.stage}_dump.log'}")
         return report.close()
     data = json.loads(dump.read_text())
-    check_layout(report, data, plan, settings, arguments.stage)
+    start = None
+    if arguments.stage in ROUTED:
+        try:
+            start = start_utilization(floorplan, plan, (reports / "synth_stat.txt").read_text(), data["core"])
+        except ValueError as error:
+            print(f"synth_stat.txt: {error}")
+    check_layout(report, data, plan, settings, arguments.stage, start)
+
+    if arguments.stage in ROUTED:
+        summary = work / f"check_{arguments.stage}_routing.json"
+        log = work / f"check_{arguments.stage}_routing.log"
+        summary.unlink(missing_ok=True)
+        code = run_helper(["summary", str(odb), str(summary)], log)
+        if code != 0 or not summary.exists():
+            report.check("signal wire layers", False, f"openroad exited {code}; see {log}")
+        else:
+            check_routing(report, json.loads(summary.read_text()), arguments.stage)
+        name = f"{arguments.stage}_clock.rpt"
+        check_clock(report, (stage_reports / name).read_text(), name)
 
     grid_odb = results / "2_floorplan.odb" if arguments.stage == "gp" else odb
     grid_environment = {**environment, "CHECK_ODB": str(grid_odb)}

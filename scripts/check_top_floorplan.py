@@ -7,7 +7,12 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_layout import cell_census, guide_layers, nets_over, parse_clock_report, signal_routing, trace_chain
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+STAGES = {"place": "3_place.odb", "grt": "5_1_grt.odb", "final": "6_final.odb"}
+ROUTED = ("grt", "final")
 ASPECT = 1.5
 CHANNEL_MAX = 12.0
 PHY_HALO = 5.0
@@ -15,6 +20,10 @@ RECEIVE_REACH = 20.0
 CENTRE_REACH = 30.0
 ENGINE_ORIENT = {0: "R0", 1: "MY", 2: "MX", 3: "R180"}
 ANALOG_PINS = re.compile(r"^(lane_[pn]|refclk_[pn])(\[\d+\])?$")
+TOP_LAYERS = [f"M{level}" for level in range(1, 8)]
+TOP_CHAINS = range(12, 16)
+SLVT_LIMIT = 0.28
+CLOCKS = ("core_clk", "word_clk")
 NORTH_PORTS = re.compile(r"^(core_clk|core_rst_n|link_rst_n|test_mode|scan_en|scan_in|scan_out|result_data|result_valid|result_ready)(\[\d+\])?$")
 
 failures = []
@@ -161,18 +170,11 @@ def check(odb, block, plan, config_text):
     blocked = covered | master_obs
     report("no routing over the PHY", all(f"M{level}" in blocked for level in range(1, 8)),
            f"block obstructions {sorted(covered)}, PHY obstructions {sorted(master_obs)}")
-    wires = 0
     inner = [pbox[0] + 1, pbox[1] + 1, pbox[2] - 1, pbox[3] - 1]
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        walker = odb.dbWireShapeItr()
-        walker.begin(net.getWire())
-        shape = odb.dbShape()
-        while walker.next(shape):
-            if not shape.isVia() and overlap(rect(shape, block), inner):
-                wires += 1
-    report("no signal wire over the PHY", wires == 0, f"{wires} shapes")
+    routing = signal_routing(odb, block, inner)
+    report("no signal wire over the PHY", routing["over"] == 0,
+           f"{routing['over']} signal wire and via shapes on any layer, {routing['wired']} signal nets wired"
+           + (f", first {routing['over_nets'][:3]}" if routing["over_nets"] else ""))
 
     # TOP PINS
     west_pins, north_pins, misplaced = 0, 0, []
@@ -266,6 +268,107 @@ def check(odb, block, plan, config_text):
             layers.setdefault(s[0], []).append(s[1:])
         off = [p for p in points if not any(r[0] <= p[1] <= r[2] and r[1] <= p[2] <= r[3] for r in layers.get(p[0], []))]
         report(f"{net} source points on {net} straps", not off, f"{len(points)} points, {len(off)} off the straps")
+    return routing
+
+
+def check_routed(odb, block, plan, stage, routing, stage_reports, chain_report):
+    census = cell_census(block)
+    share = census["slvt"] / census["logic"] if census["logic"] else 1.0
+    report("SLVT share", census["logic"] > 0 and share <= SLVT_LIMIT,
+           f"{census['slvt']} of {census['logic']} top cells ({100 * share:.1f}%), limit {100 * SLVT_LIMIT:.0f}%, "
+           f"{census['physical']} tap, endcap, fill and decap cells and the macros not counted")
+
+    # SIGNAL LAYERS
+    phy = block.findInst("u_phy")
+    if routing is None:
+        pbox = rect(phy.getBBox(), block) if phy else None
+        routing = signal_routing(odb, block, [pbox[0] + 1, pbox[1] + 1, pbox[2] - 1, pbox[3] - 1] if phy else None)
+    if routing["wired"]:
+        used, source = routing["layers"], (f"{routing['wired']} of {routing['nets']} signal nets wired,"
+                                           f" {len(routing['open'])} with two or more pins unwired; shapes by layer")
+    elif stage == "grt":
+        used, source = guide_layers(block), "global-route guides, no detailed wire yet; guides by layer"
+    else:
+        used, source = {}, f"none of {routing['nets']} signal nets has a detailed wire"
+    high = sorted(layer for layer in used if layer not in TOP_LAYERS)
+    # A net without its wire at the end could stand on any layer.
+    unread = routing.get("open", []) if stage == "final" else []
+    counts = ", ".join(f"{layer} {used[layer]}" for layer in sorted(used, key=lambda name: int(name[1:]) if name[1:].isdigit() else 99))
+    report("signal wire layers", bool(used) and not high and not unread,
+           f"{source}{' ' + counts if counts else ''}; allowed M1 to M7, M8 and M9 supply only"
+           + "".join(f"; {layer} first on {routing['examples'].get(layer, 'a guide')}" for layer in high)
+           + (f"; unwired {unread[:3]}" if unread else ""))
+
+    # SUPPLY OVER THE PHY
+    # The PHY's own VDD pins stand east of the band, under the core grid, so
+    # core VDD may cross that strip.
+    if phy is None:
+        report("M8 and M9 over the PHY carry VDDA and VSS only", False, "no u_phy instance")
+    else:
+        pbox = rect(phy.getBBox(), block)
+        band = plan["floorplan"]["phy"]["vdd_band"]
+        body = [pbox[0], pbox[1], min(band, pbox[2]), pbox[3]]
+        over_body = nets_over(block, body, ("M8", "M9"))
+        over_band = {net: layers for net, layers in nets_over(block, [body[2], pbox[1], pbox[2], pbox[3]], ("M8", "M9")).items()
+                     if net not in ("VDDA", "VSS")}
+        meshed = all(over_body.get(net) == ["M8", "M9"] for net in ("VDDA", "VSS"))
+        signal = {layer: count for layer, count in routing.get("over_layers", {}).items() if layer in ("M8", "M9")}
+        report("M8 and M9 over the PHY carry VDDA and VSS only",
+               meshed and set(over_body) <= {"VDDA", "VSS"} and set(over_band) <= {"VDD"} and not signal,
+               f"west of x {band} um {over_body}, east of it also {over_band or 'nothing else'}"
+               + (f", signal shapes {signal}" if signal else ", no signal shape"))
+
+    # STAGE REPORTS
+    timing = os.path.join(stage_reports, f"{stage}_timing.rpt")
+    text = open(timing).read() if os.path.exists(timing) else None
+    for word in ("wns", "tns"):
+        present = text is not None and re.search(rf"(?mi)^{word}\b", text) is not None
+        report(f"report {stage}_timing.rpt {word}", present, "section present" if present else f"missing in {timing}")
+    clock_report = os.path.join(stage_reports, f"{stage}_clock.rpt")
+    parsed = parse_clock_report(open(clock_report).read()) if os.path.exists(clock_report) else {"skew": {}, "latency": {}}
+    for clock in CLOCKS:
+        latency = parsed["latency"].get(clock, {}).get("rise-rise")
+        skew = parsed["skew"].get(clock)
+        report(f"{clock} insertion", latency is not None,
+               f"{latency[0]:.1f} to {latency[1]:.1f} ps to the register and partition clock pins at SS (reported, no limit)"
+               if latency else f"no rise latency in {clock_report}")
+        if skew is None or latency is None:
+            report(f"{clock} skew", False, f"no skew in {clock_report}")
+            continue
+        spread = latency[2] if len(latency) > 2 else latency[1] - latency[0]
+        report(f"{clock} skew", True, f"{skew:.1f} ps setup skew with uncertainty, {spread:.1f} ps latency spread"
+               " (reported, no limit)")
+
+    # SCAN
+    listed = {}
+    if os.path.exists(chain_report):
+        for line in open(chain_report).read().splitlines():
+            found = re.match(r"^chain (\d+) length (\d+)", line)
+            if found:
+                listed[int(found.group(1))] = int(found.group(2))
+    report("scan report", sorted(listed) == list(TOP_CHAINS),
+           f"chains {sorted(listed)} in {chain_report}" if os.path.exists(chain_report) else f"missing {chain_report}")
+    chained = set()
+    for index in TOP_CHAINS:
+        chain = trace_chain(block, index)
+        chained |= chain["members"]
+        good = not chain["problem"] and chain["output"] == f"scan_out[{index}]" and chain["length"] > 0 \
+            and chain["length"] == listed.get(index) and "stage_first" not in chain["last"]
+        report(f"scan chain {index}", good,
+               f"{chain['input']} to {chain['output'] or 'nowhere'}, {chain['length']} flops, {listed.get(index, 'none')} reported"
+               + (f", {chain['problem']}" if chain["problem"] else "")
+               + (", ends on a synchronizer's first stage" if "stage_first" in chain["last"] else ""))
+    scan_flops, plain = 0, []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not master.isSequential():
+            continue
+        if master.getName().startswith("SDFH"):
+            scan_flops += 1
+        elif not master.getName().startswith("ICG"):
+            plain.append(inst.getName())
+    report("scan coverage", scan_flops > 0 and len(chained) == scan_flops and not plain,
+           f"{len(chained)} of {scan_flops} scan flops on chains 12 to 15, {len(plain)} flops without scan")
 
 
 def overlap(a, b):
@@ -292,10 +395,13 @@ def shapes(net, block):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan, pin, keep-out and grid targets of the top, "
-                                     "on its placed database. Runs itself under openroad -python.")
+    parser = argparse.ArgumentParser(description="Floorplan, pin, keep-out and grid targets of the top on its "
+                                     "placed database, and with --stage final the routed targets too. "
+                                     "Runs itself under openroad -python.")
     parser.add_argument("--build-root", default=os.path.join(REPOSITORY, "build"))
-    parser.add_argument("--odb", help="database to check; default the placed one, else the floorplan")
+    parser.add_argument("--odb", help="database to check; default the stage's, else the placed one, else the floorplan")
+    parser.add_argument("--stage", choices=sorted(STAGES),
+                        help="grt and final add the routed checks: signal layers, SLVT share, clock and scan")
     args = parser.parse_args()
     try:
         import odb
@@ -303,10 +409,13 @@ def main():
         sys.exit(subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]))
 
     results = os.path.join(args.build_root, "orfs", "results", "asap7", "placer_dhr", "base")
-    path = args.odb or next((os.path.join(results, name) for name in ("3_place.odb", "2_floorplan.odb")
-                             if os.path.exists(os.path.join(results, name))), None)
+    if args.stage:
+        path = args.odb or os.path.join(results, STAGES[args.stage])
+    else:
+        path = args.odb or next((os.path.join(results, name) for name in ("3_place.odb", "2_floorplan.odb")
+                                 if os.path.exists(os.path.join(results, name))), None)
     plan_path = os.path.join(args.build_root, "placer_dhr", "plan", "plan.json")
-    if path is None or not os.path.exists(plan_path):
+    if path is None or not os.path.exists(path) or not os.path.exists(plan_path):
         print(f"FAIL  inputs: no database under {results} or no plan at {plan_path}")
         sys.exit(1)
     print(f"checking {path}")
@@ -316,7 +425,12 @@ def main():
         plan = json.load(f)
     with open(os.path.join(REPOSITORY, "flow", "placer_dhr", "config.mk")) as f:
         config_text = f.read()
-    check(odb, db.getChip().getBlock(), plan, config_text)
+    block = db.getChip().getBlock()
+    routing = check(odb, block, plan, config_text)
+    if args.stage in ROUTED:
+        reports = os.path.join(args.build_root, "orfs", "reports", "asap7", "placer_dhr", "base")
+        check_routed(odb, block, plan, args.stage, routing, os.path.join(args.build_root, "placer_dhr"),
+                     os.path.join(reports, "scan_chains.rpt"))
     print(f"{len(failures)} failed" if failures else "all passed")
     sys.exit(1 if failures else 0)
 
