@@ -76,6 +76,13 @@ set_false_path -through [get_pins {u_plane*/scan_in[*] u_forward/scan_in[*]}]
 # Every crossing is bounded by one core period without clock latency, and its
 # hold check is dropped because the receiving side never samples it within one
 # cycle of a change.
+# The implementation flow rebuilds every flop when it swaps in scan flops,
+# which empties exceptions that name registers, so it takes the two clocks as
+# asynchronous instead. Sign-off applies the bounds below.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks word_clk]
+  return
+}
 set write_pointer_sync [registers_named {^u_receive_fifo[./]u_write_pointer_sync[./]stage_first}]
 set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
 set fifo_storage [registers_named {^u_receive_fifo[./]g_entry.*entry_word}]

@@ -57,6 +57,19 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	$(call ORFS,$*) finish
 	$(call STAGE_REPORT,$*,6_final)
 
+# Timing ECO on the routed database, as the variant eco, which then takes the
+# flow's final report and GDS merge.
+ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/$(1)/eco
+$(addprefix eco-,$(PARTITIONS)): eco-%: final-%
+	$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/eco.tcl \
+		ECO_SOURCE=$(FLOW_BUILD)/orfs/results/asap7/$*/base RUN_LOG_NAME_STEM=6_eco
+	$(call ORFS,$*) FLOW_VARIANT=eco do-6_report
+	$(call ORFS,$*) FLOW_VARIANT=eco $(FLOW_BUILD)/orfs/objects/asap7/$*/eco/klayout.lyt
+	$(call ORFS,$*) FLOW_VARIANT=eco do-gds-merged
+	cp $(call ECO_RESULTS,$*)/6_1_merged.gds $(call ECO_RESULTS,$*)/6_final.gds
+	$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \
+		REPORT_STAGE=6_final REPORT_NAME=eco RUN_LOG_NAME_STEM=report_eco
+
 # Hand-off views: LEF, and Liberty for each corner in a session of its own.
 $(addprefix views-,$(PARTITIONS)): views-%: final-%
 	$(foreach corner,$(VIEW_CORNERS),$(call ORFS,$*) run RUN_SCRIPT=$(FLOW_REPO)/flow/write_views.tcl \

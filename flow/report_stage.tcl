@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set report_dir $::env(BUILD_ROOT)/$::env(DESIGN_NICKNAME)
 set results $::env(RESULTS_DIR)
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
-set prefix [dict get {3_place place 4_cts cts 5_1_grt grt 6_final final} $stage]
+set prefix [expr {[info exists ::env(REPORT_NAME)] ? $::env(REPORT_NAME) : [dict get {3_place place 4_cts cts 5_1_grt grt 6_final final} $stage]}]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -1,0 +1,59 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Repairs the slew, setup and hold misses left after routing, in mission mode
+# as sign-off times it, on the routed placement. The result is the
+# ECO variant's 6_1_fill.odb, from which the flow's final report and GDS
+# merge run as usual.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set source_dir $::env(ECO_SOURCE)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_case_analysis 0 [get_ports scan_en]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $source_dir/6_final.spef
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# With the extracted parasitics read, the resizer estimates only the nets it
+# changes. Incremental global routing on this database stops the resizer's
+# tree building (RSZ-0074), so every signal net is routed again afterwards.
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -hold_margin 12 -verbose
+# Hold is repaired with scan_en free, so the scan paths are covered too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -setup_margin 10 -hold_margin 12 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
