@@ -81,30 +81,31 @@ set_false_path -through [get_pins {u_plane*/scan_in[*] u_forward/scan_in[*]}]
 # asynchronous instead. Sign-off applies the bounds below.
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
   set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks word_clk]
-  return
-}
-set write_pointer_sync [registers_named {^u_receive_fifo[./]u_write_pointer_sync[./]stage_first}]
-set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
-set fifo_storage [registers_named {^u_receive_fifo[./]g_entry.*entry_word}]
-set locked_sync [registers_named {^u_locked_sync[./]stage_first}]
-set reset_syncs [registers_named {^u_(core|link)_reset_(core|word)[./]stage_first}]
+} else {
+  set write_pointer_sync [registers_named {^u_receive_fifo[./]u_write_pointer_sync[./]stage_first}]
+  set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
+  set fifo_storage [registers_named {^u_receive_fifo[./]g_entry.*entry_word}]
+  set locked_sync [registers_named {^u_locked_sync[./]stage_first}]
+  set reset_syncs [registers_named {^u_(core|link)_reset_(core|word)[./]stage_first}]
 
-# Gray write pointer into its two-stage synchronizer on the core side.
-set_max_delay -ignore_clock_latency -from [get_clocks word_clk] -to $write_pointer_sync $core_period
-set_false_path -hold -from [get_clocks word_clk] -to $write_pointer_sync
-# Gray read pointer into its two-stage synchronizer on the word side.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync $core_period
-set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
-# FIFO storage read by the core side, qualified by the synchronized write
-# pointer, which shows an entry at least two core edges after it was written.
-set_max_delay -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk] $core_period
-set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
-# PHY lock status, a level with no clock of its own, into its two-stage
-# synchronizer.
-set_max_delay -ignore_clock_latency -from [get_pins u_phy/rx_locked] -to $locked_sync $core_period
-set_false_path -hold -from [get_pins u_phy/rx_locked] -to $locked_sync
-# Asynchronous resets into their synchronizers in both domains.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs $core_period
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs
+  # Gray write pointer into its two-stage synchronizer on the core side.
+  set_max_delay -ignore_clock_latency -from [get_clocks word_clk] -to $write_pointer_sync $core_period
+  set_false_path -hold -from [get_clocks word_clk] -to $write_pointer_sync
+  # Gray read pointer into its two-stage synchronizer on the word side.
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync $core_period
+  set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
+  # FIFO storage read by the core side, qualified by the synchronized write
+  # pointer, which shows an entry at least two core edges after it was written.
+  set_max_delay -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk] $core_period
+  set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
+  # PHY lock status, a level with no clock of its own, into its two-stage
+  # synchronizer.
+  set_max_delay -ignore_clock_latency -from [get_pins u_phy/rx_locked] -to $locked_sync $core_period
+  set_false_path -hold -from [get_pins u_phy/rx_locked] -to $locked_sync
+  # Asynchronous resets into their synchronizers in both domains.
+  set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs $core_period
+  set_false_path -hold -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs
+}
+
 # The static lane controls need no bound here. The PHY synchronizes them, and
 # its view gives them no check, so no timed path ends at them.
