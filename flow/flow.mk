@@ -69,6 +69,8 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	cp $(call ECO_RESULTS,$*)/6_1_merged.gds $(call ECO_RESULTS,$*)/6_final.gds
 	$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \
 		REPORT_STAGE=6_final REPORT_NAME=eco RUN_LOG_NAME_STEM=report_eco
+	$(foreach corner,$(VIEW_CORNERS),$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/write_views.tcl \
+		VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 # Hand-off views: LEF, and Liberty for each corner in a session of its own.
 $(addprefix views-,$(PARTITIONS)): views-%: final-%
