@@ -8,6 +8,13 @@ import re
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+# Partition pins sit on their own M4 and M5 tracks (0.048 um pitch, offset
+# 0.012 um), so each partition goes where those fall on the top's tracks in
+# every orientation, and on the row grid: 2.16 um steps upward, 0.432 um
+# across.
+TRACK_ROW_STEP = 2.16
+TRACK_SITE_STEP = 0.432
+TRACK_PITCH = 0.048
 MICRONS = 1000
 
 
@@ -87,9 +94,10 @@ def plan_floor(args):
     # WEST COLUMN
     # The PHY takes the core's corner, nearest the lane escape, and the
     # forward unit the rest of the column above the PHY's halo.
-    phy_box = box(core[0], core[1], core[0] + phy["width"], core[1] + phy["height"])
-    west = snap(inset, SITE_WIDTH)
-    forward_y = snap_down(height - inset - forward["height"], ROW_HEIGHT)
+    phy_y = snap_up(core[1], TRACK_PITCH)
+    phy_box = box(core[0], phy_y, core[0] + phy["width"], phy_y + phy["height"])
+    west = snap(inset, TRACK_SITE_STEP)
+    forward_y = snap_down(height - inset - forward["height"], TRACK_ROW_STEP)
     forward_box = box(west, forward_y, west + forward["width"], forward_y + forward["height"])
     if forward_y < phy_box[3] + args.phy_halo:
         raise SystemExit(f"the forward unit ({forward['height']} um) leaves no room for the PHY below it")
@@ -97,8 +105,8 @@ def plan_floor(args):
     # ENGINE COLUMNS
     west_engines = snap(forward_box[2] + args.channel, SITE_WIDTH)
     east_engines = snap_down(width - inset - engine["width"], SITE_WIDTH)
-    south_y = snap((height - 2 * engine["height"] - args.channel) / 2, ROW_HEIGHT)
-    north_y = snap(south_y + engine["height"] + args.channel, ROW_HEIGHT)
+    south_y = snap((height - 2 * engine["height"] - args.channel) / 2, TRACK_ROW_STEP)
+    north_y = snap_down(south_y + engine["height"] + args.channel, TRACK_ROW_STEP)
     engines = [
         {"slot": 0, "orient": "R0", "box": box(west_engines, north_y, west_engines + engine["width"], north_y + engine["height"])},
         {"slot": 1, "orient": "MY", "box": box(east_engines, north_y, east_engines + engine["width"], north_y + engine["height"])},
