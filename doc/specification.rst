@@ -504,8 +504,11 @@ The outline is fixed at RTL freeze from the measured partition areas. The
 floorplan generator derives it from the partitions' abstracts: the height
 holds two engines, the channel between them and the margins, and the die
 grows at the same ratio until the west column, both engine columns and the
-strip fit. With the engines at 132.3 x 170.6 um and the forward unit at
-158.8 x 268.9 um it is 568.62 x 379.08 um (run R08).
+strip fit. At RTL freeze the engines measure 127.98 x 165.24 um and the
+forward unit 152.82 x 259.2 um (run R10), which gives a die of 554.04 x
+369.36 um. Partitions and the PHY stand where their pins fall on the top's
+M4 and M5 tracks, so engine and forward-unit origins move in steps of
+2.16 um upward.
 
 ::
 

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Every run that decided something, newest last. WNS is setup at SS with
-placement parasitics; hold is the worst hold slack with ideal clocks. No run
-has reached global routing, so overflow and DRC are not measured yet.
+Every run that decided something, newest last. WNS is setup at SS and hold
+the worst hold slack. Up to R08 both come from placement parasitics with ideal
+clocks; from R09 on they are sign-off's figures on the routed layout, with
+extracted parasitics and propagated clocks (hold at the worst corner).
+Overflow is global routing's, and DRC the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +91,34 @@ has reached global routing, so overflow and DRC are not measured yet.
      - not run
      - not run
      - 2,602 at synthesis
+   * - R09
+     - plane_engine
+     - GDS, whole sign-off run
+     - -193.4 (sign-off), 0.0 (flow, 1,380 endpoints untimed)
+     - -31,310
+     - +4.1
+     - 0
+     - 0
+     - 5,662
+   * - R10
+     - plane_engine
+     - GDS, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774
+   * - R10
+     - forward_unit
+     - GDS, whole sign-off run
+     - -45.0 (-50.5 at output ports)
+     - -2,400
+     - -9.5
+     - 0
+     - 0
+     - 8,462
 
-R03 to R08 ran on the RTL of commit 39d0323 (the three-stage multiplier), which
-later commits leave unchanged.
+The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
+every run from R03 on. The top's RTL carries the register station on the
+parser's write (commit f632be4) in every run after R08.

@@ -1,0 +1,88 @@
+Placer-DHR verification notes
+=============================
+
+The self-checking testbench drives the top level through the PHY's model and
+compares every result record with the bit-exact model's vectors (tests/cases).
+The partitions are tested where they stand, inside the top, so their mutants
+are judged at the top's ports. These notes give the surviving mutants for
+which no test at the ports can exist, with the argument for each. A survivor
+that a test can reach gets a test instead.
+
+Surviving mutants
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level, mutant
+     - place
+     - why no test at the ports shows it
+   * - plane_engine 2
+     - ``engine_corner_turn.sv:35`` (the read feeding ``write_word``)
+     - The mutated bit reaches only the sign-extension bits 79 to 74 of the
+       stored word. Reads use bits ``SAMPLE_WIDTH-1:0`` of each half, so no
+       read ever returns it.
+   * - plane_engine 6, 98
+     - ``clock_gate.sv`` of the stage-1 and stage-5 delay lines, clock always on
+     - The difference needs a gap inside a phase's valid samples. The
+       broadcast runs 4,096 cycles without a break, the flush starts the cycle
+       after the last sample, phase B reads every cycle, and each phase starts
+       with a restart whose first-half samples refill the line before it is
+       read.
+   * - plane_engine 109
+     - datapath clock gate always on
+     - The gate is already open from the registered pass start to the sums.
+       Between passes every flop it clocks is refilled after the next pass
+       start, or changes only on a clear or a valid sample.
+   * - plane_engine 95
+     - ``plane_engine.sv:265``
+     - The sums are equal whenever ``sum_valid`` is high. The top captures them
+       only on ``sum_valid`` and uses them only after all four engines report.
+   * - forward_unit 20
+     - ``forward_unit.sv:339``, a stray ``spectrum_write`` on reset or abort
+     - The stray word lands in the aborted frame's half, or in half 0 after a
+       reset. That half is free or being filled, never the one searched, and
+       every frame rewrites all 1,024 words before its spectrum is complete.
+   * - forward_unit 29
+     - ``forward_fft_stage.sv:252``, stage-1 positive saturation gives 0x7FFE
+     - Saturation needs a stage-1 input of at least 32,767.1. Row inputs reach
+       at most 32,762.3, so the row phase cannot saturate. In the column phase
+       the largest stored row bin found is 32,760 (a full-scale row, every
+       column offset, and a hill climb from it), against 32,764.8 needed. This
+       rests on bounds and searches, not a proof: a rounding-error bound still
+       leaves about 15 LSB of doubt.
+   * - forward_unit 90, 108
+     - a pixel accepted, or a frame started, outside its states
+     - The top sends pixels only for an accepted frame, starts a frame only
+       after ``spectrum_done``, clears ``pixel_valid`` on release and holds the
+       next first pixel back past an abort.
+   * - forward_unit 91
+     - ``forward_unit.sv:288``
+     - ``block`` is read only while ``output_active`` is set, which an abort or
+       a reset clears, and a frame start zeroes it first. The top uses
+       ``spectrum_address`` only with a write.
+   * - forward_unit 105
+     - ``forward_unit.sv:279``
+     - During the skip windows only slot 0 is reloaded, and the real position-0
+       output overwrites it. No write is added, and the top samples
+       ``spectrum_data`` only on ``spectrum_write``.
+   * - placer_dhr 97
+     - ``forward_unit.sv:279`` (``skip_count == 8'd0`` stuck at 1)
+     - Shown equal at the top's ports by a bounded proof.
+   * - placer_dhr 106
+     - ``pixel_unpacker.sv:133`` (the skid register's hold)
+     - The skid register never holds a word in this design, since the forward
+       unit is ready for every pixel of an accepted frame. The argument stands
+       alone: its proof did not finish.
+
+Tests added for survivors
+-------------------------
+
+- The ``config`` case loads the phasor table a quarter turn ahead, which
+  leaves plane power unchanged in exact arithmetic but moves stage-5
+  saturation to the imaginary part (engine mutant 17), and writes SIDEBAND
+  during the transform, which must not reach the frame in flight (forward
+  mutant 107).
+- The ``overflow`` case delivers headers back to back behind cut frames, so a
+  parser without its one-cycle hold after a register write fails it (DR-17).

@@ -10,80 +10,83 @@ their exact normalized variance. One result record per frame leaves on a
 forward-unit partition, four copies of a plane-engine partition, 40 SRAMs and
 a PHY black box.
 
-![top level placed at SS on its partitions' abstracts (run R08)](runs/images/r08_placer_dhr_place.png)
+![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
-**Status: not signed off.** Every level is placed at SS; no level has a clock
-tree, routing, GDS or a whole sign-off run yet. Function figures come from a CI
-run of commit 1125ae2. Layout figures come from the runs named, whose RTL is
-that of commit 39d0323, unchanged since (runs/index.rst).
+**Status: not signed off.** The plane engine gives SIGNOFF PASS (run R10).
+The forward unit is routed to GDS with sign-off open on slack, slew and port
+skew (R10), and a timing ECO on its routed database is recorded in R11. The
+top is placed on its partitions' final views and stands as R11 records it.
+RTL is frozen (see below). Function figures come from the CI run of commit
+7b29c01, layout figures from the runs named (runs/index.rst).
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 1125ae2 |
-| longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 1125ae2, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 90% / 85%, forward 93% / 75% | CI, commit 1125ae2 |
-| RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI, commit 1125ae2 |
-| no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck |
-| plane engine setup WNS at placement, SS | at least -47 ps | +20.5 ps (flow figure 0.0, TNS 0) | R05 |
-| forward unit setup WNS at placement, SS | at least -47 ps | -60.6 ps at the four scan outputs; functional paths met by 67 ps or more | R07 |
-| top setup WNS at placement, SS | at least -47 ps | -501.1 ps at partition scan inputs, -184.8 ps on the register write | R08 |
-| plane engine utilization | 52% | 52.2% | R05 |
-| channels between partitions | at most 12 um | 11.88 to 11.99 um | R08 |
-| forward unit utilization | 50% | 50.3% | R07 |
-| SLVT share of placed cells | at most 28% | engine 0.0%, forward 1.6%, top 24.4% | R05, R07, R08 |
-| die outline | 1.5:1 | 568.62 x 379.08 um (1.500) | R08 |
-| VDDA resistance, bumps to PHY pins (estimate) | under 0.7 ohm | 0.116 ohm (2.09 mV at 18 mA) | R08 |
-| engine cells (synthesis) | estimate 22,000; bar 66,000 | 38,133 | R05 |
-| forward unit cells (synthesis) | estimate 20,000; bar 60,000 | 66,756 | R06 |
-| top cells (synthesis, partitions aside) | estimate 12,000; bar 36,000 | 19,911 | R08 |
-| routing, DRC, LVS, IR, flat timing | clean | not run | |
+| bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 7b29c01 |
+| longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 7b29c01, workload run |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commits f632be4 and eccb5a7 |
+| RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
+| no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps | R10 |
+| forward unit setup at SS, sign-off | at least 0 | -45.0 ps (149 endpoints), -50.5 ps at output ports | R10 |
+| forward unit hold, sign-off | at least 0 | -9.5 ps at SS, -7.2 ps at FF (scan_in to SI) | R10 |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 112 ps (spectrum_write) | R10 |
+| partition clock insertion at SS | under 200 ps | engine 316 to 448 ps, forward 327 to 573 ps | R10 |
+| SLVT share of cells | at most 28% | engine 19.2%, forward 22.7% | R10 |
+| engine utilization, start | 52% | 51.9% (52.8% final) | R10 |
+| forward unit utilization, start | 50% | 49.9% (51.3% final) | R10 |
+| IR drop in a partition (sign-off, ideal supply at the M6 pins) | 1% | passes at both partitions | R10 |
+| engine cells (synthesis) | estimate 22,000; bar 66,000 | 33,306 | R10 |
+| forward unit cells (synthesis) | estimate 20,000; bar 60,000 | 56,211 | R10 |
+| global-route overflow, detailed-route violations | 0 | 0 and 0 at both partitions | R10 |
+| die outline at RTL freeze | 1.5:1 | 554.04 x 369.36 um (1.500) | R11 |
+| channels between partitions | at most 12 um | 11.88 um between engines | R11 |
 
 `SAMPLE_WIDTH` is 10, the accepted width nearest the engine's estimate (R01).
-The partitions are 1.7 and 3.3 times their estimates even so. Their
+The partitions are 1.5 and 2.8 times their estimates even so. Their
 multipliers and FFT delay lines are most of it, and nothing was cut or padded
 to meet the estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit f632be4 (the register station on the parser's
+write, DR-17). Later RTL changes need a reason from a report, a review or a
+failing test. At freeze the engine measures 127.98 x 165.24 um and the forward
+unit 152.82 x 259.2 um (R10), and the die that their utilizations give is
+554.04 x 369.36 um.
+
 ## Open items
 
-- Clock trees, routing, GDS, hand-off views and a whole `signoff run` at every
-  level. `signoff/pending` lists each check that needs them.
-- The forward unit misses the placement target only at its four scan outputs
-  (-60.6 ps in `func`), and its synthesized size is over the size bar
-  (66,756 cells against 60,000) (R06, R07).
-- The top misses the placement target (R08). The partitions' placement
-  abstracts carry `scan_in` arcs taken with `scan_en` free, and the parser's
-  register write crosses the die in one cycle (-184.8 ps). The planned fix is a
-  register station on that write, with the parser holding the next header
-  for one cycle, so that RUN and the table flags are seen in order.
-- The top's floorplan check fails 5 of 44 items: the engines' broadcast pins
-  lie up to 87.8 um from the centre line, and the forward unit's spectrum
-  port is outside the channel, since both partitions grew after their pin
-  plans were fixed.
-- Surviving mutants at partition level (within the bars) still need better
-  tests: engine 2, 6, 17, 95, 98, 109, forward 20, 29, 90, 91, 107
-  (`build/signoff/LEVEL.function/mutants/mutants.csv`).
-- Two control mutants survive: `forward_unit.sv:279` (`skip_count == 8'd0`
-  stuck at 1), shown equivalent at the top's ports by a bounded proof, and
-  `pixel_unpacker.sv:133` (the skid register's hold), equivalent by argument
-  only, since its proof did not finish. Both point at logic that never acts
-  in this design, the skid buffer of `pixel_unpacker` and one term of the
-  forward unit's take condition.
+`signoff/pending` lists every open check with its figure. In short:
+
+- Forward unit: setup misses on the twiddle multipliers' first stage and at
+  the output ports, hold at `scan_in[0]`, slew on 36 scan-enable pins (R10).
+  The ECO stage (`make eco-forward_unit`) repairs them on the routed database;
+  R11 records what it gave. Port registers sit up to 112 ps from the mean
+  clock arrival, which needs a change of the clock tree.
+- Clock insertion of both partitions is 1.6 to 2.9 times the specification's
+  200 ps. The tree builder's delay buffers balance the ungated register tree
+  against the gated FFT and datapath trees.
+- Top: see R11 for the stage reached. Until its whole sign-off run exists,
+  every top check stands in `signoff/pending`.
+- The project's own scripts (flat timing, exact-current IR, scan flush of every
+  level, final layout checks) need the top's final netlist and SPEF for their
+  whole run. They were seen to pass and fail on the partitions' and the placed
+  top's data (R11 and the script notes there).
+- The forward unit's surviving mutants 20, 29, 90, 91, 105, 108 and the
+  engine's 2, 6, 95, 98, 109 change outputs that the top never uses, by the
+  arguments in doc/verification.rst. Mutant 29 rests on bounds and numerical
+  searches, not a proof.
 - The PHY LEF blocks M1 to M6 over the PHY. M7 is left open for its supply
   straps, so the rule of no signal wire over the PHY rests on the top's own
-  blockages.
-- In CI the top's early constraint check takes the partitions as black boxes,
-  since the CI abstracts (from the engine's placement and the forward unit's
-  floorplan) have a slow view only.
-- Flat timing, the exact-current IR script, the scan-shift simulation and the
-  skew and insertion script are not written yet.
+  blockages and on the final layout check.
 
 ## Layout
 
 | path | content |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, verification notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | case files written by `model/make_cases.py` |
@@ -91,10 +94,10 @@ to meet the estimates.
 | `tb/` | self-checking testbench and the PHY's simulation model |
 | `constraints/` | SDC by level and mode |
 | `views/` | PHY LEF and Liberty, written by `views/rx_phy_views.py` |
-| `flow/` | ORFS configurations, Tcl hooks and floorplan generators |
+| `flow/` | ORFS configurations, Tcl hooks, ECO stage and floorplan generators |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `runs/` | run records and layout pictures |
-| `scripts/` | floorplan checks, the design lists' generator, CI steps |
+| `runs/` | run records, layout pictures and `signoff.csv` |
+| `scripts/` | layout checks, scan flush, flat timing, exact-current IR, CI steps |
 
 `design.json` and `designs/*.json` are written by `scripts/design_json.py`.
 
@@ -102,8 +105,8 @@ to meet the estimates.
 
 The project needs the installed `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. It also uses OpenROAD-flow-scripts with
-OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, Python 3 with
-NumPy, and ImageMagick for the run pictures.
+OpenROAD and Yosys (read_slang), Verilator, Icarus Verilog, OpenSTA, Python 3
+with NumPy, and ImageMagick for the run pictures.
 
 ## Commands
 
@@ -114,15 +117,18 @@ NumPy, and ImageMagick for the run pictures.
 | `make bench-LEVEL` | `signoff run --only lock,design,bench` at one level |
 | `make mutants-LEVEL` | mutants and coverage at one level |
 | `make xcheck` | the four-state reset simulation |
-| `make place-plane_engine`, `place-forward_unit` | synthesis to placement |
-| `make abstract-LEVEL` | placement-stage LEF and slow Liberty of a partition |
-| `make place-placer_dhr` | the top to placement, on the partitions' abstracts |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow to a stage, with a report of each stage in `build/LEVEL` |
+| `make eco-forward_unit` | timing ECO on the routed forward unit (variant eco) |
+| `make views-LEVEL`, `handoff-LEVEL` | LEF and Liberty at three corners; the hand-off set in `build/handoff` |
+| `make scan`, `make ir`, `make flat-timing`, `make check-final` | the project's own sign-off scripts on the final data |
+| `make signoff` | every level from RTL to GDS, the command at each level and the scripts |
 | `make ci` | the CI steps, as `.ci/run` calls them |
 
 The test command is `make ci` (through `.ci/run`). It runs the model and case
 checks, lock, design, bench, mutants and coverage at every level, the
-four-state simulation, the flow through global placement of the plane engine
-with the floorplan and scan check (and that check on a bad configuration,
-where it must fail), and `signoff run --early` at every level. On a clean
-clone of commit fcd3185 it ended with `ci: 14 passed, 0 failed` in 27 minutes. `build/` is a
-link to a folder outside the checkout and is not committed.
+four-state simulation, the flow through placement of the plane engine with the
+floorplan and scan check (and that check on a bad configuration, where it must
+fail), a scan flush of the engine's placed chains (and of a cut chain, which
+must fail), and `signoff run --early` at every level. On a clean clone of
+commit 7b29c01 it ended with `ci: 16 passed, 0 failed` in 25 minutes.
+`build/` is a link to a folder outside the checkout and is not committed.
