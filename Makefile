@@ -86,11 +86,17 @@ IR_BUILD = $(BUILD_ROOT)/ir
 
 ir: ir-placer_dhr
 
+# Standard cells draw the workload power that sign-off's run of the level
+# writes per instance.
 ir-plane_engine ir-forward_unit: ir-%:
-	python3 scripts/ir_exact.py --odb $(ORFS_RESULTS)/$*/base/6_final.odb --out $(IR_BUILD)/$*
+	python3 scripts/ir_exact.py --odb $(ORFS_RESULTS)/$*/base/6_final.odb \
+		--spef $(ORFS_RESULTS)/$*/base/6_final.spef \
+		--instance-power $(SIGNOFF_OUT)/$*/power/instances.tsv --out $(IR_BUILD)/$*
 
 ir-placer_dhr: ir-plane_engine ir-forward_unit
 	python3 scripts/ir_exact.py --odb $(ORFS_RESULTS)/placer_dhr/base/6_final.odb \
+		--spef $(ORFS_RESULTS)/placer_dhr/base/6_final.spef \
+		--instance-power $(SIGNOFF_OUT)/placer_dhr/power/instances.tsv \
 		--plan-dir $(BUILD_ROOT)/placer_dhr/plan \
 		--liberty $(ORFS_RESULTS)/plane_engine/base/plane_engine_slow.lib \
 		--liberty $(ORFS_RESULTS)/forward_unit/base/forward_unit_slow.lib \

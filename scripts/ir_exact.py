@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--estimate", action="append", default=[], metavar="MASTER=WATTS",
                         help="estimated workload power of a partition without a run")
     parser.add_argument("--liberty", action="append", default=[], help="further macro views, such as the partitions'")
+    parser.add_argument("--instance-power", default="",
+                        help="per-instance power (TSV with instance and total_w), such as sign-off's power/instances.tsv")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--supply", type=float, default=0.63)
     parser.add_argument("--threads", type=int, default=4)
@@ -51,7 +53,7 @@ def main():
 
     sdc = args.sdc or os.path.splitext(args.odb)[0] + ".sdc"
     libs = slow_libs(args.platform) + [os.path.abspath(path) for path in args.liberty]
-    for path in [args.odb, sdc] + libs + ([args.spef] if args.spef else []):
+    for path in [args.odb, sdc] + libs + ([args.spef] if args.spef else []) + ([args.instance_power] if args.instance_power else []):
         if not os.path.exists(path):
             raise SystemExit(f"missing {path}")
 
@@ -68,6 +70,7 @@ def main():
         "IR_OUT": os.path.abspath(args.out),
         "IR_PARTITIONS": " ".join(pairs(args.partition, "--partition")),
         "IR_ESTIMATES": " ".join(pairs(args.estimate, "--estimate")),
+        "IR_INSTANCE_POWER": os.path.abspath(args.instance_power) if args.instance_power else "",
     })
     # Results of an earlier run must not stand in for this one's.
     report = os.path.join(args.out, "ir_exact.rpt")

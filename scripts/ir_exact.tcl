@@ -133,6 +133,46 @@ if { $unmodelled == {} } {
     "for example [lindex $unmodelled 0]"
 }
 
+# WORKLOAD POWER
+# With a per-instance power file (sign-off's power/instances.tsv from the
+# workload run), every standard cell draws its workload power instead of the
+# Liberty default activity. PDNSim adds its own figure to the one set, so that
+# part is taken off.
+if { $::env(IR_INSTANCE_POWER) != "" } {
+  set stream [open $::env(IR_INSTANCE_POWER)]
+  gets $stream header
+  if { [lindex [split $header "\t"] 0] != "instance" || [lindex [split $header "\t"] end] != "total_w" } {
+    record power "workload" - - FAIL "unexpected header in $::env(IR_INSTANCE_POWER)"
+  }
+  set workload 0.0
+  set matched 0
+  set missing 0
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line "\t"]
+    set name [lindex $fields 0]
+    set total [lindex $fields end]
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      # The database keeps bus brackets in names escaped.
+      set name [string map {[ \\[ ] \\]} $name]
+      set inst [$block findInst $name]
+    }
+    if { $inst == "NULL" } {
+      incr missing
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } continue
+    set own [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
+    set_pdnsim_inst_power -inst $name -power [expr { $total - $own }]
+    set workload [expr { $workload + $total }]
+    incr matched
+  }
+  close $stream
+  set status [expr { $missing == 0 && $matched > 0 ? "PASS" : "FAIL" }]
+  record power "standard cells at the workload" [format "%.2f mW" [expr { $workload * 1e3 }]] - $status \
+    "$matched instances set, $missing not in the database"
+}
+
 # MACRO POWER
 set sram_power {fakeram_256x128 1.2e-3 fakeram_256x64 0.7e-3 fakeram7_256x32 0.4e-3}
 set phy_current {VDD 5e-3 VSS 23e-3 VDDA 18e-3}
