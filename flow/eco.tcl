@@ -1,6 +1,6 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Repairs the slew, setup and hold misses left after routing, in mission mode
-# as sign-off times it, on the routed placement. The result is the
+# as sign-off times it, on the routed placement, and routes it again. The result is the
 # ECO variant's 6_1_fill.odb, from which the flow's final report and GDS
 # merge run as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -20,26 +20,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $source_dir/6_final.spef
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# REPAIR
-# With the extracted parasitics read, the resizer estimates only the nets it
-# changes. Incremental global routing on this database stops the resizer's
-# tree building (RSZ-0074), so every signal net is routed again afterwards.
-remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -hold_margin 12 -verbose
-# Hold is repaired with scan_en free, so the scan paths are covered too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -setup_margin 10 -hold_margin 12 -verbose
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-
-# REROUTE
+# REROUTE GLOBALLY
+# Repair reads global-route parasitics, as the flow's own repair after global
+# routing does: on this database the resizer fails with the extracted
+# parasitics alone (RSZ-0074, or a crash in the router's callbacks). Every
+# signal net is therefore routed again, globally first.
 set block [ord::get_db_block]
+remove_fillers
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -47,7 +37,33 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+source $::env(FASTROUTE_TCL)
+pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+# Global-route parasitics read 10 to 17 ps better than extraction on the
+# forward unit's first round (-19.9 against -29.5 ps), hence the margin.
+repair_timing -setup -setup_margin 30 -hold_margin 12 -verbose
+# Hold is repaired with scan_en free, so the scan paths are covered too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -setup_margin 30 -hold_margin 12 -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 filler_placement $::env(FILL_CELLS)
