@@ -1,0 +1,57 @@
+R11: timing ECO on the routed forward unit
+==========================================
+
+R10 left the forward unit 45 ps short at SS, 50.5 ps short at its output
+ports, 9.5 ps short on hold at ``scan_in[0]``, and with 36 scan-enable pins
+over the slew limit. These go to an ECO stage on the routed database
+(``make eco-forward_unit``, ``flow/eco.tcl``), written as the flow variant
+``eco`` whose ``6_1_fill.odb`` then takes the flow's own final report and GDS
+merge.
+
+Four attempts at the stage failed before one ran, each on a tool fault:
+
+- with the extracted SPEF read and ``global_route -start_incremental``, the
+  resizer stopped building a buffer tree from global routes that the routed
+  database no longer has::
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer17579/Y' ...: found route to 1 pins, expected 8
+
+- with buffering skipped, the same error came on a sized cell's net;
+- without the incremental router, the resizer crashed in
+  ``grt::GlobalRouter::getPinGridPositions`` (from ``makeBufferedNetGroute``),
+  and, with the router's settings read, in ``GlobalRouter::addDirtyNet`` on a
+  threshold swap.
+
+The stage that runs removes the fill, destroys every signal wire, routes
+globally again, and then repairs as the flow does after global routing:
+slew and capacitance, setup in mission mode (``scan_en`` at 0), hold with
+``scan_en`` free, each followed by legalization and incremental global
+routing, then detailed routing and fill.
+
+First round, setup margin 10 ps::
+
+   repair_timing: removed 21 buffers, resized 2,411, inserted 532 buffers, cloned 56, 574 pin swaps
+   global-route estimate: -53.3 ps before, -12.3 ps after setup repair, -19.9 ps after legalization
+   37 hold buffers
+   final report at SS: mission wns max -29.5, worst hold slack -4.3
+
+The global-route estimate read about 10 ps better than the extracted figure,
+so the second round takes a setup margin of 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS (flow report, extracted)
+     - R10
+     - R11 first round
+   * - setup, mission mode (ps)
+     - -45.0
+     - -29.5
+   * - worst hold (ps)
+     - -4.1
+     - -4.3
+   * - slew or capacitance violations
+     - 0 in the flow's view, 36 at sign-off
+     - 0 in the flow's view
+
+.. image:: images/r11_forward_unit_eco.png
