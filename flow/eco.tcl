@@ -49,12 +49,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-# Global-route parasitics read 10 to 17 ps better than extraction on the
-# forward unit's first round (-19.9 against -29.5 ps), hence the margin.
-repair_timing -setup -setup_margin 30 -hold_margin 12 -verbose
+repair_timing -setup -setup_margin 10 -hold_margin 12 -verbose
 # Hold is repaired with scan_en free, so the scan paths are covered too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -setup_margin 30 -hold_margin 12 -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 12 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
