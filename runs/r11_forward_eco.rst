@@ -35,8 +35,12 @@ First round, setup margin 10 ps::
    37 hold buffers
    final report at SS: mission wns max -29.5, worst hold slack -4.3
 
-The global-route estimate read about 10 ps better than the extracted figure,
-so the second round takes a setup margin of 30 ps.
+The global-route estimate read about 10 ps better than the extracted figure.
+A second round with a setup margin of 30 ps was stopped in its setup repair
+(global-route estimate -13.5 ps after 4,570 moves) to leave memory to the
+top's detailed routing, whose first attempt the kernel had killed at 24 GB
+beside it. The first round's database is the one that stands, and the stage
+is committed with its 10 ps margin.
 
 .. list-table::
    :header-rows: 1
