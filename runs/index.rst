@@ -118,6 +118,24 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 8,462
+   * - R11
+     - forward_unit
+     - ECO on the routed database, GDS, whole sign-off run
+     - -29.5 (-29.5 at output ports)
+     - -256.5
+     - -8.4
+     - 0
+     - 0
+     - 8,531
+   * - R12
+     - placer_dhr
+     - global routing; detailed routing fails (DRT-0255)
+     - -318.0 (global-route parasitics)
+     - -49,412.5
+     - -86.4
+     - 0
+     - not routed
+     - not recorded
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -42,20 +42,38 @@ top's detailed routing, whose first attempt the kernel had killed at 24 GB
 beside it. The first round's database is the one that stands, and the stage
 is committed with its 10 ps margin.
 
+The whole sign-off run of the ECO variant (``signoff run
+signoff/forward_unit.toml -D variant=eco``)::
+
+   fail setup/func/SS: -0.029545 ns, u_fft.g_stage[3].u_stage.g_rotate.operand_real[12]$_DFF_P_/QN
+        to u_fft.g_stage[3].u_stage.g_rotate.u_multiplier.low[0][23]$_DFF_P_/D; 25 of 15606 endpoints miss
+   fail output_setup/func/SS: -0.029454 ns, g_slot[0].slot_data[0]$_DFF_P_/QN to spectrum_data[0]; 42 of 145 endpoints miss
+   fail hold/func/SS: -0.00835 ns, scan_in[0] to u_fft.g_stage[0].u_stage.count[5]$_SDFFE_PP0P_/SI
+   fail port_skew/func/SS/core_clk: 0.10993 ns (at most 0.04705), spectrum_write$_SDFF_PP0_/CLK at 0.52, mean 0.41
+   fail slew/func/TT: 70.969 ps (at most 60), reset$_DFF_P_/CLK; 2 of 7245 pins over
+
+Slew on the scan-enable pins is repaired and the electrical check passes.
+
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS (flow report, extracted)
+   * - figure (sign-off)
      - R10
-     - R11 first round
-   * - setup, mission mode (ps)
-     - -45.0
-     - -29.5
-   * - worst hold (ps)
-     - -4.1
-     - -4.3
-   * - slew or capacitance violations
-     - 0 in the flow's view, 36 at sign-off
-     - 0 in the flow's view
+     - R11
+   * - setup at SS (ps), endpoints missing
+     - -45.0, 149
+     - -29.5, 25
+   * - output ports at SS (ps), ports missing
+     - -50.5, 46
+     - -29.5, 42
+   * - hold at SS / FF (ps)
+     - -9.5 / -7.2
+     - -8.4 / -6.3
+   * - slew over the limit
+     - 36 scan-enable pins
+     - none
+   * - port registers from the mean clock arrival at SS (ps)
+     - 112
+     - 110
 
 .. image:: images/r11_forward_unit_eco.png

@@ -1,4 +1,17 @@
 name,figure,value
+forward_unit,bench_frame_cycles,51034
+forward_unit,cell_area_um2,8531.21
+forward_unit,core_area_um2,38725.6
+forward_unit,die_area_um2,39610.9
+forward_unit,excepted_endpoints,0
+forward_unit,exceptions,3
+forward_unit,hold_slack_ns,-0.008708
+forward_unit,period_ns,0.941
+forward_unit,power_mw,50.8891
+forward_unit,setup_slack_ns,-0.029545
+forward_unit,synth_cells,56203
+forward_unit,timed_endpoints,38759
+forward_unit,wire_length_um,300353
 plane_engine,bench_frame_cycles,51034
 plane_engine,cell_area_um2,4774.41
 plane_engine,core_area_um2,20518.7

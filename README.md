@@ -13,9 +13,11 @@ a PHY black box.
 ![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
 **Status: not signed off.** The plane engine gives SIGNOFF PASS (run R10).
-The forward unit is routed to GDS with sign-off open on slack, slew and port
-skew (R10), and a timing ECO on its routed database is recorded in R11. The
-top is placed on its partitions' final views and stands as R11 records it.
+The forward unit is routed to GDS, and after a timing ECO on its routed
+database (R11) its sign-off stays open on setup (-29.5 ps), hold (-8.4 ps) and
+port skew. The top is floorplanned, placed, clock-tree built and globally
+routed on its partitions' final views, and stops in detailed routing at the
+strip's second SRAM pair (R12), so it has no GDS and no whole sign-off run.
 RTL is frozen (see below). Function figures come from the CI run of commit
 7b29c01, layout figures from the runs named (runs/index.rst).
 
@@ -29,9 +31,14 @@ RTL is frozen (see below). Function figures come from the CI run of commit
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps | R10 |
-| forward unit setup at SS, sign-off | at least 0 | -45.0 ps (149 endpoints), -50.5 ps at output ports | R10 |
-| forward unit hold, sign-off | at least 0 | -9.5 ps at SS, -7.2 ps at FF (scan_in to SI) | R10 |
-| forward unit port registers near the mean clock arrival | at most 47 ps | 112 ps (spectrum_write) | R10 |
+| forward unit setup at SS, sign-off | at least 0 | -29.5 ps (25 endpoints), -29.5 ps at output ports (42) | R11 (R10: -45.0 and -50.5) |
+| forward unit hold, sign-off | at least 0 | -8.4 ps at SS, -6.3 ps at FF (scan_in to SI) | R11 |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 110 ps (spectrum_write) | R11 |
+| top, to detailed routing | routed | global routing, overflow 0; detailed routing fails (DRT-0255) | R12 |
+| top setup at SS, global routing | at least 0 | -318.0 ps (result link inputs behind hold buffers) | R12 |
+| top register clock latency at SS | balanced with the partitions' registers | 1,100 to 1,250 ps, against 436 ps at the forward unit's clock pin | R12 |
+| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R10 databases |
+| scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass; top not run | R10 netlists |
 | partition clock insertion at SS | under 200 ps | engine 316 to 448 ps, forward 327 to 573 ps | R10 |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7% | R10 |
 | engine utilization, start | 52% | 51.9% (52.8% final) | R10 |
@@ -40,8 +47,8 @@ RTL is frozen (see below). Function figures come from the CI run of commit
 | engine cells (synthesis) | estimate 22,000; bar 66,000 | 33,306 | R10 |
 | forward unit cells (synthesis) | estimate 20,000; bar 60,000 | 56,211 | R10 |
 | global-route overflow, detailed-route violations | 0 | 0 and 0 at both partitions | R10 |
-| die outline at RTL freeze | 1.5:1 | 554.04 x 369.36 um (1.500) | R11 |
-| channels between partitions | at most 12 um | 11.88 um between engines | R11 |
+| die outline at RTL freeze | 1.5:1 | 554.04 x 369.36 um (1.500) | R12 |
+| channels between partitions | at most 12 um | 11.88 and 11.99 um | R12 |
 
 `SAMPLE_WIDTH` is 10, the accepted width nearest the engine's estimate (R01).
 The partitions are 1.5 and 2.8 times their estimates even so. Their
@@ -60,20 +67,21 @@ unit 152.82 x 259.2 um (R10), and the die that their utilizations give is
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Forward unit: setup misses on the twiddle multipliers' first stage and at
-  the output ports, hold at `scan_in[0]`, slew on 36 scan-enable pins (R10).
-  The ECO stage (`make eco-forward_unit`) repairs them on the routed database;
-  R11 records what it gave. Port registers sit up to 112 ps from the mean
-  clock arrival, which needs a change of the clock tree.
+- Top: detailed routing finds no path 54 times on read-data and clock nets of
+  the strip's second SRAM pair (DRT-0255), so the top has no GDS, no whole
+  sign-off run, and flat timing, its IR run and its scan flush have not run.
+  Its clock tree puts twelve delay buffers at the root of the register tree to
+  balance the partitions' insertion, and its registers see 1,100 to 1,250 ps of
+  latency. The receive FIFO's take loop through the parser misses by 82 ps at
+  placement, since the placer puts the parser in the strip (R12).
+- Forward unit after the ECO: setup -29.5 ps on the twiddle multipliers' first
+  stage and at the spectrum outputs, hold -8.4 ps at `scan_in[0]`, port
+  registers up to 110 ps from the mean clock arrival, and 71 ps of clock slew
+  on two reset flops at TT (R11). A second ECO round with a wider margin was
+  stopped for memory.
 - Clock insertion of both partitions is 1.6 to 2.9 times the specification's
   200 ps. The tree builder's delay buffers balance the ungated register tree
   against the gated FFT and datapath trees.
-- Top: see R11 for the stage reached. Until its whole sign-off run exists,
-  every top check stands in `signoff/pending`.
-- The project's own scripts (flat timing, exact-current IR, scan flush of every
-  level, final layout checks) need the top's final netlist and SPEF for their
-  whole run. They were seen to pass and fail on the partitions' and the placed
-  top's data (R11 and the script notes there).
 - The forward unit's surviving mutants 20, 29, 90, 91, 105, 108 and the
   engine's 2, 6, 95, 98, 109 change outputs that the top never uses, by the
   arguments in doc/verification.rst. Mutant 29 rests on bounds and numerical
@@ -81,6 +89,9 @@ unit 152.82 x 259.2 um (R10), and the die that their utilizations give is
 - The PHY LEF blocks M1 to M6 over the PHY. M7 is left open for its supply
   straps, so the rule of no signal wire over the PHY rests on the top's own
   blockages and on the final layout check.
+- `make signoff` has not been run from a clean checkout. Each level was built
+  stage by stage in one build folder, with the ORFS stages' dates kept where
+  only unchanged content was rewritten.
 
 ## Layout
 
