@@ -53,6 +53,22 @@ runs through the parser, which the placer puts in the strip: -82 ps at
 placement, before the tree.
 
 The first detailed routing was killed by the kernel at 24 GB, beside the
-forward unit's ECO. The second is recorded below when it ends.
+forward unit's ECO. The second stopped in its first pass::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_controller/u_spectrum/read_data\[518\]
+                    in worker of routeBox ( 375060 79800 ) ( 379050 83790 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net sram_clock_4 ...
+
+All 54 failures lie in two columns of route boxes, at x = 375 and 391 um:
+the east pin edge of the second pair's MY column (x = 378.03 um) and the pin
+channel in front of it, on read-data nets and on the clock nets of the SRAM
+clock buffers there. The first pair's channel, with the same 16 um width,
+routes. The cause is not found yet. The SRAMs stand on the row grid, not on
+the M4 track grid that the partitions needed (the same 0.012 um offset), and
+the strip's width leaves no room to widen the channels without a larger die.
+
+Nothing after global routing has run at the top: no GDS, no whole sign-off
+run, no flat timing, no exact-current IR at the top, no scan flush of the
+top's chains.
 
 .. image:: images/r12_placer_dhr_grt.png
