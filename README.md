@@ -18,8 +18,8 @@ database (R11) its sign-off stays open on setup (-29.5 ps), hold (-8.4 ps) and
 port skew. The top is floorplanned, placed, clock-tree built and globally
 routed on its partitions' final views, and stops in detailed routing at the
 strip's second SRAM pair (R12), so it has no GDS and no whole sign-off run.
-RTL is frozen (see below). Function figures come from the CI run of commit
-7b29c01, layout figures from the runs named (runs/index.rst).
+RTL is frozen (see below). Function figures come from the CI runs of commits
+7b29c01 and ffc55ae, layout figures from the runs named (runs/index.rst).
 
 ## Targets and measured results
 
@@ -141,5 +141,6 @@ four-state simulation, the flow through placement of the plane engine with the
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
 must fail), and `signoff run --early` at every level. On a clean clone of
-commit 7b29c01 it ended with `ci: 16 passed, 0 failed` in 25 minutes.
+commit ffc55ae it ended with `ci: 16 passed, 0 failed` in 26 minutes (commit
+7b29c01 likewise, in 25).
 `build/` is a link to a folder outside the checkout and is not committed.
