@@ -63,9 +63,18 @@ All 54 failures lie in two columns of route boxes, at x = 375 and 391 um:
 the east pin edge of the second pair's MY column (x = 378.03 um) and the pin
 channel in front of it, on read-data nets and on the clock nets of the SRAM
 clock buffers there. The first pair's channel, with the same 16 um width,
-routes. The cause is not found yet. The SRAMs stand on the row grid, not on
-the M4 track grid that the partitions needed (the same 0.012 um offset), and
-the strip's width leaves no room to widen the channels without a larger die.
+routes. The SRAMs stood on the row grid, 0.018 um off the M4 track grid on which
+their pins lie, as the partitions had been.
+
+With the strip SRAMs also put on the track grid (the stack's foot in 2.16 um
+steps, the upper banks on the 0.048 um pitch), the top was run again from its
+floorplan. Its first detailed-routing pass completed with no maze-route
+failure::
+
+   Completing 100% with 6407 violations.
+
+The later passes were still running when this record was written, so the
+final violation count, timing and GDS of that run are not recorded here.
 
 Nothing after global routing has run at the top: no GDS, no whole sign-off
 run, no flat timing, no exact-current IR at the top, no scan flush of the

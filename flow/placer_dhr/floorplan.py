@@ -130,14 +130,14 @@ def plan_floor(args):
         column_x.append(snap(x, SITE_WIDTH))
         x += column_width + (args.pin_channel if column % 2 == 0 else args.pair_gap)
     stack = spectrum_ram["height"] * 2 + kz_ram["height"]
-    stack_y = snap(centre_y - stack / 2, ROW_HEIGHT)
+    stack_y = snap(centre_y - stack / 2, TRACK_ROW_STEP)
     spectrum_slots, kz_slots = [], []
     for column in range(4):
         orient = "MY" if column % 2 == 0 else "R0"
         x0 = column_x[column]
         y_low = stack_y
-        y_mid = snap_up(stack_y + spectrum_ram["height"], ROW_HEIGHT)
-        y_high = snap_up(y_mid + kz_ram["height"], ROW_HEIGHT)
+        y_mid = snap_up(stack_y + spectrum_ram["height"], TRACK_PITCH)
+        y_high = snap_up(y_mid + kz_ram["height"], TRACK_PITCH)
         spectrum_slots.append({"orient": orient, "box": box(x0, y_low, x0 + column_width, y_low + spectrum_ram["height"])})
         spectrum_slots.append({"orient": orient, "box": box(x0, y_high, x0 + column_width, y_high + spectrum_ram["height"])})
         kz_slots.append({"orient": orient, "box": box(x0, y_mid, x0 + column_width, y_mid + kz_ram["height"])})
