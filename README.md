@@ -16,8 +16,9 @@ a PHY black box.
 The forward unit is routed to GDS, and after a timing ECO on its routed
 database (R11) its sign-off stays open on setup (-29.5 ps), hold (-8.4 ps) and
 port skew. The top is floorplanned, placed, clock-tree built and globally
-routed on its partitions' final views, and stops in detailed routing at the
-strip's second SRAM pair (R12), so it has no GDS and no whole sign-off run.
+routed on its partitions' final views. Its detailed routing stopped at the
+strip's SRAMs until they were put on the track grid, and the run with that fix
+had not finished (R12), so the top has no GDS and no whole sign-off run.
 RTL is frozen (see below). Function figures come from the CI runs of commits
 7b29c01 and ffc55ae, layout figures from the runs named (runs/index.rst).
 
@@ -34,7 +35,7 @@ RTL is frozen (see below). Function figures come from the CI runs of commits
 | forward unit setup at SS, sign-off | at least 0 | -29.5 ps (25 endpoints), -29.5 ps at output ports (42) | R11 (R10: -45.0 and -50.5) |
 | forward unit hold, sign-off | at least 0 | -8.4 ps at SS, -6.3 ps at FF (scan_in to SI) | R11 |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 110 ps (spectrum_write) | R11 |
-| top, to detailed routing | routed | global routing, overflow 0; detailed routing fails (DRT-0255) | R12 |
+| top, to detailed routing | routed | global routing, overflow 0; first detailed-routing pass completes with the SRAMs on the track grid, run not finished | R12 |
 | top setup at SS, global routing | at least 0 | -318.0 ps (result link inputs behind hold buffers) | R12 |
 | top register clock latency at SS | balanced with the partitions' registers | 1,100 to 1,250 ps, against 436 ps at the forward unit's clock pin | R12 |
 | exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R10 databases |
@@ -67,9 +68,12 @@ unit 152.82 x 259.2 um (R10), and the die that their utilizations give is
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top: detailed routing finds no path 54 times on read-data and clock nets of
-  the strip's second SRAM pair (DRT-0255), so the top has no GDS, no whole
-  sign-off run, and flat timing, its IR run and its scan flush have not run.
+- Top: detailed routing found no path 54 times on read-data and clock nets of
+  the strip's second SRAM pair (DRT-0255) while the SRAMs stood off the M4
+  track grid. With them on it, the first routing pass completes (6,407
+  violations left to later passes), but that run had not finished, so the top
+  has no GDS, no whole sign-off run, and flat timing, its IR run and its scan
+  flush have not run.
   Its clock tree puts twelve delay buffers at the root of the register tree to
   balance the partitions' insertion, and its registers see 1,100 to 1,250 ps of
   latency. The receive FIFO's take loop through the parser misses by 82 ps at
