@@ -58,17 +58,30 @@ set_input_delay {*}$boundary -min 0 $result_inputs
 set_output_delay {*}$boundary -max $result_budget $result_outputs
 set_output_delay {*}$boundary -min 0 $result_outputs
 
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$boundary -max [expr {$input_share * $core_period}] $scan_inputs
 set_input_delay {*}$boundary -min 0 $scan_inputs
 set_output_delay {*}$boundary -max [expr {$output_share * $core_period}] $scan_outputs
 set_output_delay {*}$boundary -min 0 $scan_outputs
+# The word-clock flops make up chain 15 alone, and in mission mode they run
+# on word_clk, so that chain's ports are timed against it.
+set word_boundary [at_mean_arrival word_clk]
+set word_scan_input [get_ports {scan_in[15]}]
+set word_scan_output [get_ports {scan_out[15]}]
+set_input_delay {*}$word_boundary -max [expr {$input_share * $word_period}] $word_scan_input
+set_input_delay {*}$word_boundary -min 0 $word_scan_input
+set_output_delay {*}$word_boundary -max [expr {$output_share * $word_period}] $word_scan_output
+set_output_delay {*}$word_boundary -min 0 $word_scan_output
 # In mission mode each scan output shows the last flop of its chain, which no
 # receiver samples: the SoC's test controller reads the scan outputs only in
 # shift, where the shift constraints time them at the scan clock. Their setup
 # check is dropped here and their hold check kept.
-set_false_path -setup -to $scan_outputs
+set_false_path -setup -to [concat $scan_outputs $word_scan_output]
 
 # Each partition's scan input reaches only the SI pin of its chain's first flop,
 # as the stitch builds it, and an SDFH flop takes SI only with SE high. With

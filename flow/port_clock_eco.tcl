@@ -76,6 +76,7 @@ dict for {leaf_name pins} $groups {
   set tap ""
   set tap_error 0
   set driver [driver_pin [lindex $pins 0]]
+  set leaf_pin $driver
   while {$driver ne "" && [string match BUF* [get_property [$driver instance] ref_name]]} {
     set arrival [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise 1]
     if {[dict exists $arrival core_clk $slow]} {
@@ -89,6 +90,20 @@ dict for {leaf_name pins} $groups {
   }
   if {$tap eq ""} {
     utl::warn FLW 941 "No tree buffer above $leaf_name."
+    continue
+  }
+
+  # Behind a clock gate the whole leaf moves to the tap instead, so that
+  # every register of a gated group keeps one clock net. Registers split
+  # off a gated leaf (four of an FFT delay line in R14) left sign-off's
+  # register comparison unable to pair that delay line.
+  if {$driver ne "" && [string match ICG* [get_property [$driver instance] ref_name]]} {
+    set leaf_input [sta::sta_to_db_pin [get_pins -of_objects [$leaf_pin instance] -filter "direction == input"]]
+    if {$tap ne $leaf_pin} {
+      $leaf_input disconnect
+      $leaf_input connect [[sta::sta_to_db_pin $tap] getNet]
+      utl::info FLW 945 "Gated leaf $leaf_name with [llength $pins] port registers fed from [get_full_name $tap]."
+    }
     continue
   }
 

@@ -45,25 +45,87 @@ proc nearest_flop {members point excluded} {
   return $best
 }
 
+# OWN-CLOCK CHAIN
+# Flops whose clock comes through the instance named in SCAN_OWN_CHAIN_CLOCK
+# (the word clock's test mux at the top) form the last chain alone. Their
+# tree takes the scan clock through the mux with far less insertion than the
+# core tree, so a link between the two trees would miss hold in shift, and in
+# mission mode it would join two asynchronous clocks.
+proc clock_sinks {block source} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match "$source/*" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set sinks {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          dict set sinks [$inst getName] 1
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set own_sinks {}
+if {[info exists ::env(SCAN_OWN_CHAIN_CLOCK)]} {
+  set own_sinks [clock_sinks $block $::env(SCAN_OWN_CHAIN_CLOCK)]
+  if {![dict size $own_sinks]} {
+    utl::error FLW 925 "no scan flop is clocked through $::env(SCAN_OWN_CHAIN_CLOCK)"
+  }
+}
+
 # FLOPS BY LOCATION
 set flops {}
+set own_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend flops [list [$box xMin] [$box yMin] $inst]
+  if {[dict exists $own_sinks [$inst getName]]} {
+    lappend own_flops [list [$box xMin] [$box yMin] $inst]
+  } else {
+    lappend flops [list [$box xMin] [$box yMin] $inst]
+  }
 }
+set located_chains [expr {[llength $own_flops] ? $chains - 1 : $chains}]
 set flop_count [llength $flops]
-if {$flop_count < $chains} {
-  utl::error FLW 920 "$flop_count scan flops for $chains chains"
+if {$flop_count < $located_chains} {
+  utl::error FLW 920 "$flop_count scan flops for $located_chains chains"
 }
 set flops [lsort -integer -index 0 $flops]
 
 set reports [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $chains}]
-  set last [expr {($chain + 1) * $flop_count / $chains - 1}]
+  if {$chain < $located_chains} {
+    set first [expr {$chain * $flop_count / $located_chains}]
+    set last [expr {($chain + 1) * $flop_count / $located_chains - 1}]
+    set group [lrange $flops $first $last]
+  } else {
+    set group $own_flops
+  }
   set ordered {}
-  foreach flop [lrange $flops $first $last] {
+  foreach flop $group {
     lassign $flop x y inst
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -74,11 +136,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lmap item $ordered {lindex $item 2}]
 
   # The flops nearest the scan ports open and close the chain, so that the
-  # port paths stay short in both modes. A chain must not end on a
-  # synchronizer's first stage, which would put the metastable flop on the
-  # scan output.
+  # port paths stay short in both modes. A chain neither starts nor ends on a
+  # synchronizer's first stage, which would put the metastable flop on a scan
+  # port.
   set port_index [expr {$first_port + $chain}]
-  set head [nearest_flop $members [port_centre "scan_in\[$port_index\]"] {}]
+  set head [nearest_flop $members [port_centre "scan_in\[$port_index\]"] *stage_first*]
   set members [linsert [lsearch -all -inline -not -exact $members $head] 0 $head]
   set tail_flop [nearest_flop [lrange $members 1 end] [port_centre "scan_out\[$port_index\]"] *stage_first*]
   set members [concat [lsearch -all -inline -not -exact $members $tail_flop] [list $tail_flop]]
@@ -150,4 +212,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $reports "chain $port_index length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $reports
-utl::info FLW 923 "Stitched $flop_count scan flops into $chains chains."
+utl::info FLW 923 "Stitched [expr {$flop_count + [llength $own_flops]}] scan flops into $chains chains."

@@ -116,6 +116,7 @@ foreach group {Sequential Combinational Clock} {
     record power "logic" - - FAIL "no $group line in the power report"
   }
 }
+set cell_power $logic_power
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [[$inst getMaster] getName] [[$inst getMaster] getType]
@@ -168,6 +169,7 @@ if { $::env(IR_INSTANCE_POWER) != "" } {
     incr matched
   }
   close $stream
+  set cell_power $workload
   set status [expr { $missing == 0 && $matched > 0 ? "PASS" : "FAIL" }]
   record power "standard cells at the workload" [format "%.2f mW" [expr { $workload * 1e3 }]] - $status \
     "$matched instances set, $missing not in the database"
@@ -177,6 +179,9 @@ if { $::env(IR_INSTANCE_POWER) != "" } {
 set sram_power {fakeram_256x128 1.2e-3 fakeram_256x64 0.7e-3 fakeram7_256x32 0.4e-3}
 set phy_current {VDD 5e-3 VSS 23e-3 VDDA 18e-3}
 
+# A partition draws at the top what its own analysis drew: its cells at the
+# workload (or at Liberty's default activity without a workload) and its
+# SRAMs.
 set partitions {}
 if { [info exists ::env(IR_PARTITIONS)] } {
   foreach { master folder } $::env(IR_PARTITIONS) {
@@ -221,7 +226,12 @@ foreach inst [$block getInsts] {
     lappend phys $name
     continue
   } elseif { [dict exists $partitions $master power] } {
-    set power [expr { [dict get $partitions $master power logic] + [dict get $partitions $master power sram] }]
+    if { ![dict exists $partitions $master power drawn] } {
+      record power $name - - FAIL "no drawn power in the run of $master"
+      dict set partition_insts $name $master
+      continue
+    }
+    set power [dict get $partitions $master power drawn]
     set block_total [expr { $block_total + $power }]
     dict set partition_insts $name $master
   } elseif { [dict exists $estimates $master] } {
@@ -586,6 +596,7 @@ foreach net [dict keys $drops] {
 }
 puts $csv "power,logic,$logic_power"
 puts $csv "power,sram,$sram_total"
+puts $csv "power,drawn,[expr { $cell_power + $sram_total + $block_total }]"
 puts $csv "result,failures,$failures"
 close $csv
 

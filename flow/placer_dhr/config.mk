@@ -81,14 +81,17 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export PRE_TAPCELL_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export RECEIVE_LOGIC ?= u_receive_fifo u_core_reset_word u_link_reset_word u_word_clock_mux
+export SLICE_LOGIC ?= u_receive_slice
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # SCAN
-# The top's own four chains take scan ports 12 to 15.
+# The top's own four chains take scan ports 12 to 15. The word-clock flops
+# make up chain 15 alone.
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../scan_replace.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 12
+export SCAN_OWN_CHAIN_CLOCK = u_word_clock_mux
 export SCAN_ENABLE_FREE = 1
 
 # POWER
@@ -97,9 +100,13 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/ground_join.tcl
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.55
+# Routed slews at SS ran up to 20% over the estimates that repair had met,
+# on about a hundred pins of the strip's bank muxes (R13).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 
 # CLOCK TREE
 export FLOW_SDC = $(SDC_FILE)
@@ -130,6 +137,7 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_PLAN_DIR)/plan.tcl $(TOP_FLOW_DIR)/pins.
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_FLOW_DIR)/macro_place.tcl
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW_DIR)/keepouts.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/ground_join.tcl
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
+  $(TOP_FLOW_DIR)/place_post.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -129,15 +129,18 @@ def plan_floor(args):
     for column in range(4):
         column_x.append(snap(x, SITE_WIDTH))
         x += column_width + (args.pin_channel if column % 2 == 0 else args.pair_gap)
-    stack = spectrum_ram["height"] * 2 + kz_ram["height"]
+    # A gap between the SRAMs of a stack leaves the router room where one
+    # SRAM's pins meet the read-data wires of the next (R13: 8 M4 spacing
+    # markers with the SRAMs abutted).
+    stack = spectrum_ram["height"] * 2 + kz_ram["height"] + 2 * args.stack_gap
     stack_y = snap(centre_y - stack / 2, TRACK_ROW_STEP)
     spectrum_slots, kz_slots = [], []
     for column in range(4):
         orient = "MY" if column % 2 == 0 else "R0"
         x0 = column_x[column]
         y_low = stack_y
-        y_mid = snap_up(stack_y + spectrum_ram["height"], TRACK_PITCH)
-        y_high = snap_up(y_mid + kz_ram["height"], TRACK_PITCH)
+        y_mid = snap_up(stack_y + spectrum_ram["height"] + args.stack_gap, TRACK_PITCH)
+        y_high = snap_up(y_mid + kz_ram["height"] + args.stack_gap, TRACK_PITCH)
         spectrum_slots.append({"orient": orient, "box": box(x0, y_low, x0 + column_width, y_low + spectrum_ram["height"])})
         spectrum_slots.append({"orient": orient, "box": box(x0, y_high, x0 + column_width, y_high + spectrum_ram["height"])})
         kz_slots.append({"orient": orient, "box": box(x0, y_mid, x0 + column_width, y_mid + kz_ram["height"])})
@@ -154,6 +157,17 @@ def plan_floor(args):
     # RECEIVE LOGIC
     receive = box(phy_halo[2], core[1], snap_down(phy_box[2] + args.receive_reach, SITE_WIDTH), phy_box[3])
 
+    # RECEIVE SLICE
+    # The slice's registers sit in the channel between the west engines, at
+    # the strip, where the parser settles between the tracker and the
+    # register file, so that the parser's take returns to them within one
+    # cycle (R13: -123.0 ps with the slice left beside the FIFO).
+    # It takes the channel's lower half, so that cells of the spectrum path
+    # that the global placer leaves over it still find rows (R15).
+    channel_middle = snap_down((engines[2]["box"][3] + engines[0]["box"][1]) / 2, ROW_HEIGHT)
+    slice_box = box(snap_down(engines[2]["box"][2] - args.slice_width, SITE_WIDTH), engines[2]["box"][3],
+                    engines[2]["box"][2], channel_middle)
+
     # PINS
     north_pins = box(strip[0] + side_gap, height, strip[2] - side_gap, height)
 
@@ -162,7 +176,8 @@ def plan_floor(args):
         "engines": engines, "forward": {"orient": "R0", "box": forward_box},
         "phy": {"orient": "R0", "box": phy_box, "halo": phy_halo, "vdd_band": round(phy_box[0] + vdd_band, 3)},
         "strip": strip, "spectrum_slots": spectrum_slots, "wavenumber_slots": kz_slots,
-        "pin_channels": pin_channels, "analog": analog, "receive": receive, "north_pins": north_pins,
+        "pin_channels": pin_channels, "analog": analog, "receive": receive, "slice": slice_box,
+        "north_pins": north_pins,
     }
 
 
@@ -286,6 +301,7 @@ def write_tcl(path, plan, power):
         f.write(f"set plan_strip {tcl_list(plan['strip'])}\n")
         f.write(f"set plan_analog {tcl_list(plan['analog'])}\n")
         f.write(f"set plan_receive {tcl_list(plan['receive'])}\n")
+        f.write(f"set plan_slice {tcl_list(plan['slice'])}\n")
         f.write(f"set plan_north_pins {tcl_list(plan['north_pins'])}\n")
         for layer, strap in power["grid"].items():
             f.write(f"set plan_{layer.lower()}_strap {{{strap['width']} {strap['pitch']} {strap['offset']}}}\n")
@@ -324,6 +340,8 @@ def main():
     parser.add_argument("--strap-clearance", type=float, default=0.5)
     parser.add_argument("--analog-clearance", type=float, default=2.0)
     parser.add_argument("--receive-reach", type=float, default=20.0)
+    parser.add_argument("--slice-width", type=float, default=50.0)
+    parser.add_argument("--stack-gap", type=float, default=2.0)
     parser.add_argument("--bump-pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
     args = parser.parse_args()

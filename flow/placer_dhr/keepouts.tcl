@@ -39,27 +39,40 @@ foreach level {1 2 3 4 5 6} {
     [expr [$phy_box xMin] + $inset] [$phy_box yMin] [expr [$phy_box xMax] - $inset] [$phy_box yMax]
 }
 
+proc fence { name box type paths {masters *} } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[to_dbu $box [$block getDbUnitsPerMicron]]
+  $region setRegionType $type
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach path $paths {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if { [string match "$path/*" [$inst getName]] && [string match $masters [[$inst getMaster] getName]] } {
+        $group addInst $inst
+        incr matched
+      }
+    }
+    if { $matched == 0 } {
+      utl::warn FLW 911 "no instance lies under $path"
+    }
+    incr members $matched
+  }
+  if { $members == 0 } {
+    utl::error FLW 913 "the $name region is empty"
+  }
+  utl::info FLW 912 "$name region holds $members instances"
+}
+
 # RECEIVE LOGIC
 # Capture registers and the receive FIFO sit beside the PHY's core-side pins.
-set region [odb::dbRegion_create $block receive]
-odb::dbBox_create $region {*}[to_dbu $plan_receive $dbu]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region receive]
-set members 0
-foreach path $::env(RECEIVE_LOGIC) {
-  set matched 0
-  foreach inst [$block getInsts] {
-    if { [string match "$path/*" [$inst getName]] } {
-      $group addInst $inst
-      incr matched
-    }
-  }
-  if { $matched == 0 } {
-    utl::warn FLW 911 "no instance lies under $path"
-  }
-  incr members $matched
-}
-if { $members == 0 } {
-  utl::error FLW 913 "the receive region is empty"
-}
-utl::info FLW 912 "receive region holds $members instances"
+fence receive $plan_receive EXCLUSIVE $::env(RECEIVE_LOGIC)
+
+# RECEIVE SLICE
+# Only the slice's registers are fenced. Its take gate then stays free to sit
+# between the FIFO and the slice, so that the FIFO's own take does not cross
+# the die twice. Other cells may share the region: the channel also carries
+# the spectrum write path, and an exclusive fence left a cell of it stranded
+# in the region, where detailed placement could not legalize it.
+fence slice $plan_slice INCLUSIVE $::env(SLICE_LOGIC) SDFH*
