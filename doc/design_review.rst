@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
 named by their case (``+case=NAME``). A cover marked as open has not run yet
-and stands in the pending list until it has. DR-17 and DR-18 were found later, at the
-top's placement (R08, R13).
+and stands in the pending list until it has. DR-17 to DR-19 were found later, at the
+top's placement and first sign-off (R08, R13).
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +105,10 @@ top's placement (R08, R13).
    * - DR-18
      - The parser's take decision crosses from the parser to the receive FIFO and the FIFO's next head word crosses back in the same cycle: with the parser placed near the register file, the loop from ``head_control`` to ``head_data`` arrives at 940.6 ps against 872.1 ps required at SS (-68.5 ps on the placement of R12's last run, R13).
      - medium
-     - A two-entry register slice between the FIFO and the parser, whose take towards the FIFO depends only on its own flags. One cycle of latency, no loss of rate. The slice must be placed with the parser (-123.0 ps when the placer put it beside the FIFO), so it needs a placement region there (open).
-     - placed timing of the top at SS (R13); bench ``overflow``, ``backpressure`` and ``malformed`` with the slice in
+     - A two-entry register slice between the FIFO and the parser, whose take towards the FIFO depends only on its own flags. One cycle of latency, no loss of rate. The slice must be placed with the parser (-123.0 ps when the placer put it beside the FIFO), so its registers are held in a region in the west channel at the strip (R15).
+     - placed timing of the top at SS (R13, R15: the receive path meets its timing in the region); bench ``overflow``, ``backpressure`` and ``malformed`` with the slice in
+   * - DR-19
+     - The top's chains were stitched by location alone and passed between ``core_clk`` flops and the word-clock flops of the receive logic. In shift both sit on ``core_clk`` through the test clock mux, but the two trees differ in insertion, and in func the scan input pins are timed across the asynchronous pair: -1,175.5 ps of setup in func and -838.7 ps of hold in shift at SS (R13).
+     - medium
+     - Every flop clocked through the test clock mux is stitched into chain 15 alone, whose ports are timed on ``word_clk`` in func; the other chains hold only ``core_clk`` flops.
+     - top sign-off slack in both modes (open); scan flush of all 16 chains

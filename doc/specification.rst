@@ -295,7 +295,10 @@ of ``(D mod 4096) << 16``, subtracts ``V`` when the result is not below it, and
 produces one quotient bit, most significant first. The subtract is
 ``2*(2*SW + 12) + 1`` bits wide (73 bits at SW = 12, 81 at SW = 14). A radix-4
 recurrence would need one more bit and a wider selection. One divider is
-shared by the four planes, so four divides take 112 steps.
+shared by the four planes, so four divides take 112 steps. A plane's ``S2``
+is registered with its ``S1`` when the squaring of ``S1`` starts, so ``D`` is
+formed from registers beside the divider and not through a select over the
+four capture registers at the engines' sum pins.
 
 Search
 ------
@@ -541,7 +544,11 @@ M4 and M5 tracks, so engine and forward-unit origins move in steps of
 - The PHY sits at the southwest corner (R0) with a 5 um halo, in which nothing
   is placed. No signal is routed over it. Its lane and reference-clock pins
   face the west edge, and its core-side pins face east to the capture flops
-  and FIFO, which sit within 20 um.
+  and FIFO, which sit within 20 um in a region of their own.
+- The receive slice's registers are held in a 50 um region at the west end of
+  the channel above ``u_plane2``, beside the strip, so that the slice sits with
+  the parser and not with the FIFO. Two SRAMs of a strip stack stand 2 um
+  apart.
 - Strip SRAMs stand in two facing pairs of columns (MY beside R0) with their
   pins in the channel between, where the read muxes and the first register
   sit. The controller and result FIFO sit at the strip's north end under the
@@ -598,4 +605,7 @@ Test
 Scan uses 16 top-level chains: two in each engine, four in the forward unit
 and four in the top. Flops are swapped and stitched by location. ASAP7's SDFH
 has only QN, so chains invert. No chain ends on a synchronizer's first stage.
+The flops that the test clock mux clocks (the word-clock side of the receive
+logic) make up the top's chain 15 alone, so no chain passes between the two
+clock trees. In func its ports are timed on ``word_clk``.
 Scan ports stand in the RTL with outputs tied low, and the flow connects them.

@@ -35,6 +35,7 @@ module plane_variance
   logic [SUM_INTENSITY_WIDTH-1:0]             multiplicand;
   logic [SUM_INTENSITY_WIDTH-1:0]             accumulator;
   logic [MULTIPLIER_WIDTH-1:0]                multiplier;
+  logic [SUM_SQUARE_WIDTH-1:0]                square_selected;
   logic [SUM_INTENSITY_WIDTH+DIGIT_WIDTH-1:0] partial_sum;
   logic [PRODUCT_WIDTH-1:0]                   product;
 
@@ -120,6 +121,7 @@ module plane_variance
   always_ff @(posedge datapath_clock) begin
     if (load) begin
       multiplicand <= intensity[load_engine];
+      square_selected <= square[load_engine];
       accumulator <= '0;
       multiplier <= MULTIPLIER_WIDTH'(intensity[load_engine]);
       variance_dark <= intensity[load_engine] == '0;
@@ -130,8 +132,11 @@ module plane_variance
   end
 
   // NUMERATOR
+  // The plane's S2 is taken with its S1 at load, so the numerator reads a
+  // local register rather than a select over the four capture registers,
+  // which sit at the engines' sum pins (-120.3 ps at the top's placement).
   assign product = {accumulator, multiplier};
   assign divisor = product[2*SUM_INTENSITY_WIDTH-1:0];
-  assign dividend = {square[variance_engine], 12'd0} - divisor[SUM_SQUARE_WIDTH+11:0];
+  assign dividend = {square_selected, 12'd0} - divisor[SUM_SQUARE_WIDTH+11:0];
 
 endmodule

@@ -154,8 +154,26 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 8,972
+   * - R15
+     - placer_dhr
+     - global routing, not finished (the machine stopped during overflow iterations on the clock nets)
+     - -120.3 (placed), -401.7 (after the tree build, placement parasitics)
+     - not recorded
+     - -116.3 (after the tree build)
+     - not finished
+     - not routed
+     - not recorded
+   * - R15
+     - forward_unit
+     - ECO with gated leaves re-tapped whole, GDS, whole sign-off run
+     - -17.8 (-56.5 at output ports)
+     - not recorded
+     - -15.7
+     - 0
+     - 0
+     - 8,552
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the
 parser's write (commit f632be4) in every run after R08, and the receive slice
-(commit a34e877) from R13 on.
+(commit a34e877) from R13 on, and the registered S2 of the numerator from R16 on.
