@@ -39,30 +39,50 @@ foreach level {1 2 3 4 5 6} {
     [expr [$phy_box xMin] + $inset] [$phy_box yMin] [expr [$phy_box xMax] - $inset] [$phy_box yMax]
 }
 
-proc fence { name box type paths {masters *} } {
+# Cells under paths go into the region, but those that drive a net with a sink
+# under one of the free paths, which stay with the logic they feed.
+proc fence { name box type paths {free {}} } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[to_dbu $box [$block getDbUnitsPerMicron]]
   $region setRegionType $type
   set group [odb::dbGroup_create $region $name]
   set members 0
+  set left 0
   foreach path $paths {
     set matched 0
     foreach inst [$block getInsts] {
-      if { [string match "$path/*" [$inst getName]] && [string match $masters [[$inst getMaster] getName]] } {
-        $group addInst $inst
-        incr matched
+      if { ![string match "$path/*" [$inst getName]] } continue
+      incr matched
+      if { [drives_under $inst $free] } {
+        incr left
+        continue
       }
+      $group addInst $inst
+      incr members
     }
     if { $matched == 0 } {
       utl::warn FLW 911 "no instance lies under $path"
     }
-    incr members $matched
   }
   if { $members == 0 } {
     utl::error FLW 913 "the $name region is empty"
   }
-  utl::info FLW 912 "$name region holds $members instances"
+  utl::info FLW 912 "$name region holds $members instances, $left left free"
+}
+
+proc drives_under { inst paths } {
+  foreach term [$inst getITerms] {
+    if { ![$term isOutputSignal] || [$term getNet] eq "NULL" } continue
+    foreach sink [[$term getNet] getITerms] {
+      foreach path $paths {
+        if { [string match "$path/*" [[$sink getInst] getName]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # RECEIVE LOGIC
@@ -70,9 +90,12 @@ proc fence { name box type paths {masters *} } {
 fence receive $plan_receive EXCLUSIVE $::env(RECEIVE_LOGIC)
 
 # RECEIVE SLICE
-# Only the slice's registers are fenced. Its take gate then stays free to sit
-# between the FIFO and the slice, so that the FIFO's own take does not cross
-# the die twice. Other cells may share the region: the channel also carries
-# the spectrum write path, and an exclusive fence left a cell of it stranded
-# in the region, where detailed placement could not legalize it.
-fence slice $plan_slice INCLUSIVE $::env(SLICE_LOGIC) SDFH*
+# The slice sits with the parser. Its FIFO-side take stays free, so that it
+# can sit beside the FIFO and the FIFO's take does not cross the die twice.
+# With only the registers held (R15), the slice's input muxes settled along
+# the channel towards the FIFO and doubled the head word's wires in the
+# channel that the spectrum write also takes, and global routing did not
+# converge there (R16). Other cells may share the region: the channel also
+# carries the spectrum write path, and an exclusive region left a cell of it
+# stranded, where detailed placement could not legalize it.
+fence slice $plan_slice INCLUSIVE $::env(SLICE_LOGIC) $::env(RECEIVE_LOGIC)
