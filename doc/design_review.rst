@@ -105,8 +105,8 @@ top's placement and first sign-off (R08, R13).
    * - DR-18
      - The parser's take decision crosses from the parser to the receive FIFO and the FIFO's next head word crosses back in the same cycle: with the parser placed near the register file, the loop from ``head_control`` to ``head_data`` arrives at 940.6 ps against 872.1 ps required at SS (-68.5 ps on the placement of R12's last run, R13).
      - medium
-     - A two-entry register slice between the FIFO and the parser, whose take towards the FIFO depends only on its own flags. One cycle of latency, no loss of rate. The slice must be placed with the parser (-123.0 ps when the placer put it beside the FIFO), so its registers are held in a region in the west channel at the strip (R15).
-     - placed timing of the top at SS (R13, R15: the receive path meets its timing in the region); bench ``overflow``, ``backpressure`` and ``malformed`` with the slice in
+     - A two-entry register slice between the FIFO and the parser, whose take towards the FIFO depends only on its own flags. One cycle of latency, no loss of rate. The slice must be placed with the parser (-123.0 ps when the placer put it beside the FIFO), so the slice, all but its FIFO-side take, is held in a region in the west channel at the strip (R15, R17; with its registers alone the input muxes spread along the channel and global routing did not converge, R16).
+     - placed timing of the top at SS (R13; R17: +17.2 ps with the slice in its region); bench ``overflow``, ``backpressure`` and ``malformed`` with the slice in
    * - DR-19
      - The top's chains were stitched by location alone and passed between ``core_clk`` flops and the word-clock flops of the receive logic. In shift both sit on ``core_clk`` through the test clock mux, but the two trees differ in insertion, and in func the scan input pins are timed across the asynchronous pair: -1,175.5 ps of setup in func and -838.7 ps of hold in shift at SS (R13).
      - medium

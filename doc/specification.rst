@@ -545,10 +545,10 @@ M4 and M5 tracks, so engine and forward-unit origins move in steps of
   is placed. No signal is routed over it. Its lane and reference-clock pins
   face the west edge, and its core-side pins face east to the capture flops
   and FIFO, which sit within 20 um in a region of their own.
-- The receive slice's registers are held in a 50 um region at the west end of
-  the channel above ``u_plane2``, beside the strip, so that the slice sits with
-  the parser and not with the FIFO. Two SRAMs of a strip stack stand 2 um
-  apart.
+- The receive slice is held in a 50 um region at the east end of the channel
+  above ``u_plane2``, beside the strip, so that it sits with the parser and not
+  with the FIFO. Its FIFO-side take stays free and sits with the FIFO. Two
+  SRAMs of a strip stack stand 2 um apart.
 - Strip SRAMs stand in two facing pairs of columns (MY beside R0) with their
   pins in the channel between, where the read muxes and the first register
   sit. The controller and result FIFO sit at the strip's north end under the

@@ -67,10 +67,10 @@ Surviving mutants
      - During the skip windows only slot 0 is reloaded, and the real position-0
        output overwrites it. No write is added, and the top samples
        ``spectrum_data`` only on ``spectrum_write``.
-   * - placer_dhr 97
+   * - placer_dhr 99 (97 before commit 5ac3b06)
      - ``forward_unit.sv:279`` (``skip_count == 8'd0`` stuck at 1)
      - Shown equal at the top's ports by a bounded proof.
-   * - placer_dhr 106
+   * - placer_dhr 109 (106 before commit 5ac3b06)
      - ``pixel_unpacker.sv:133`` (the skid register's hold)
      - The skid register never holds a word in this design, since the forward
        unit is ready for every pixel of an accepted frame. The argument stands

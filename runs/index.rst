@@ -172,6 +172,42 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 8,552
+   * - R16
+     - plane_engine
+     - GDS from a clean checkout, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774
+   * - R16
+     - forward_unit
+     - ECO variant from a clean checkout, GDS, whole sign-off run
+     - -17.8 (-56.5 at output ports)
+     - not recorded
+     - -15.7
+     - 0
+     - 0
+     - 8,552
+   * - R16
+     - placer_dhr
+     - global routing, stopped (no convergence after three rounds)
+     - -18.1 (placed), -101.4 (after the tree build)
+     - -419.5 (placed)
+     - -126.4 (after the tree build)
+     - not converged
+     - not routed
+     - not recorded
+   * - R17
+     - placer_dhr
+     - global routing; detailed routing running
+     - +17.2 (placed), -12.9 (global-route parasitics)
+     - not recorded
+     - -68.0 (global routing)
+     - 0
+     - not finished
+     - not recorded
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the
