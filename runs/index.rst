@@ -201,12 +201,12 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - not recorded
    * - R17
      - placer_dhr
-     - global routing; detailed routing running
+     - detailed routing
      - +17.2 (placed), -12.9 (global-route parasitics)
      - not recorded
      - -68.0 (global routing)
      - 0
-     - not finished
+     - 0
      - not recorded
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in

@@ -31,6 +31,14 @@ Global routing converges in its first round, where R16's ran three rounds
 without converging. Setup at placement is met for the first time with the
 slice in its region.
 
+Detailed routing then ended with no violation (9,268 after the first pass,
+1,289 after the second, 807 after the third, 18 in a late pass, and an empty
+``5_route_drc.rpt``), with the stacked strip SRAMs now 2 um apart, where R13
+had ended with 8 M4 spacing markers. A rerun of global and detailed routing
+that the make targets started afterwards, on a view file copied in with a
+new date but the same content, was stopped. The finishing stage, the views and
+the top's sign-off had not run when this record was written.
+
 After the tree build the gated registers stand apart from the ungated ones.
 A trial on the same placement measured each gated group's mean arrival
 against the ungated registers' 841.2 ps at SS: from 36.8 ps late to 91.3 ps
@@ -65,3 +73,6 @@ which the tree builder does not account for, and that remains open.
    * - setup and hold at global routing
      - not reached
      - -12.9 ps, -68.0 ps
+   * - detailed-route violations
+     - not reached
+     - 0

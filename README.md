@@ -23,8 +23,9 @@ west channel, where the receive slice's region had drawn the slice's input
 logic. With the whole slice but its FIFO-side take in the region (commit
 5ca0131, R17), the top meets setup at placement (+17.2 ps), global routing
 converges, and setup at global routing is -12.9 ps with a hold miss of
-68.0 ps at the result link's registers. R17 is being routed; the top's last
-whole sign-off run is still R13's. RTL is frozen (see below). Layout figures
+68.0 ps at the result link's registers, and detailed routing ends with no
+violation. The top's finishing stage and sign-off have not run on R17, so its
+last whole sign-off run is still R13's. RTL is frozen (see below). Layout figures
 come from the runs named (runs/index.rst), function figures from the CI run
 named in the table.
 
@@ -43,7 +44,7 @@ named in the table.
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
 | forward unit register comparison with the RTL | pass | 459 registers differ on the ECO netlist; the base netlist passes | R16 |
 | top placed setup at SS | at least -47 ps | +17.2 ps | R17, commit 5ca0131 (R16: -18.1 ps; R15: -120.3 ps) |
-| top, routed to GDS | 0 violations | 8 detailed-route violations (M4 spacing at the strip SRAM stacks), GDS merged | R13 |
+| top, routed to GDS | 0 violations | 0 detailed-route violations, not yet finished to GDS (R17); 8 violations and GDS merged (R13) | R17, R13 |
 | top setup and hold at SS, final (flow report) | at least 0 | setup -45.9 ps (strip bank mux), hold -65.7 ps (result_ready) | R13 |
 | scan flush of the top's 16 chains with the partitions | all pass | 25,246 flops, all 16 chains pass | R13 netlists |
 | flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums pass; controls -0.3 ps at SS; spread 77.3 ps at SS, 53.7 ps at FF | R13 |
@@ -85,7 +86,8 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R17 meets setup at placement and routes globally without overflow.
+- Top. R17 meets setup at placement, routes globally without overflow and
+  routes in detail with no violation.
   Its clock tree puts the clock gates on the tree builder's macro tree, ahead
   of the register tree that is delayed to match the partitions' insertion, so
   gated registers run hundreds of picoseconds early: after the tree build the
