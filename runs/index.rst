@@ -201,10 +201,10 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - not recorded
    * - R17
      - placer_dhr
-     - detailed routing
-     - +17.2 (placed), -12.9 (global-route parasitics)
-     - not recorded
-     - -68.0 (global routing)
+     - GDS, whole sign-off run (DRC unfinished)
+     - -21.3
+     - -59.7
+     - -91.7 (func, FF), -670.6 (shift, SS)
      - 0
      - 0
      - not recorded

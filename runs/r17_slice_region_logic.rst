@@ -36,8 +36,58 @@ Detailed routing then ended with no violation (9,268 after the first pass,
 ``5_route_drc.rpt``), with the stacked strip SRAMs now 2 um apart, where R13
 had ended with 8 M4 spacing markers. A rerun of global and detailed routing
 that the make targets started afterwards, on a view file copied in with a
-new date but the same content, was stopped. The finishing stage, the views and
-the top's sign-off had not run when this record was written.
+new date but the same content, was stopped, and the finishing stage, GDS merge
+and views ran on the first routing.
+
+Final stage at SS (flow report)::
+
+   mission wns max -21.3   u_controller/u_variance/active to square_selected[38]
+   worst hold      -63.9   u_result/g_entry[3].entry_record[113] to u_result/result_data[49]
+
+Whole sign-off of the top (eight jobs)::
+
+   PASS  bench, coverage, mutants, gatesim, equiv, rtl, crossings, exceptions,
+         grid, macros, placement, structure, parasitics, corners, power, lvs
+   pass  sdc, constrained, routing   (their pending rows from R13 are now stale)
+   open  slack   setup -21.3 ps (6 endpoints, the new square_selected register)
+                 func hold -63.9 ps at SS, -91.7 ps at FF, result FIFO entries to result_data
+                 shift hold -670.6 ps at SS, u_receive_fifo/read_gray[1] to
+                   u_read_pointer_sync/stage_first[1]/D (36 endpoints)
+                 shift output hold -13.1 ps at FF on scan_out[14]
+   open  clocks  result link registers 113.1 ps from the mean against 47 ps;
+                 clock slew 120 ps at TT on write_data_held clock pins against 60 ps;
+                 word-clock flops 631.5 ps from the mean in shift against 500 ps
+   open  electrical  3 pins over 320 ps of slew (367 ps at place7441/Y)
+   open  ir      VDD 3.35% at u_phy (the command's 18 mA), VSS 2.67% at a strip clock buffer
+
+DRC and the remaining checks after it had not finished when this record was
+written.
+
+The scan paths between the two clocks are gone: chain 15 holds the 608
+word-clock flops alone. What remains in shift is the receive FIFO's read
+pointer reaching its synchronizer's first stage, which in shift is clocked
+through the test clock mux, 600 ps behind the core tree. That path is a D pin
+that shift never loads, since scan enable selects the scan input, and it
+needs an exception with that reason or a balanced word tree. The result
+link's registers hang late on the register tree, which gives both the port
+skew and the hold misses from the gated FIFO entries that feed them.
+
+The project's scripts on R17:
+
+- Scan flush of all 16 chains through the top and the partitions (25,297
+  flops): pass.
+- Final layout check: every item passes (30,456 signal nets on M1 to M7,
+  SLVT 18.8%, core_clk insertion 288.6 to 967.6 ps at SS).
+- Flat timing: the broadcast, spectrum, sums and controls groups pass at SS
+  and FF in both modes (controls +42.4 ps at SS). It fails 10 of 42 items: the
+  station-to-engine spread (109.9 ps at SS, 102.2 ps at FF against 30 ps), the
+  partitions' own insertion at SS (415.6 to 547.2 ps against 200 ps), setup
+  -45.0 ps inside the forward unit's base netlist, and the hold misses above.
+- Exact-current IR: VDD 1.63% and VDDA 0.31% at the top pass, VSS 3.04% at
+  ``clkbuf_3_7_0_core_clk_regs`` fails against 2%; summed over the levels VDD
+  1.83% and VSS 1.70% pass against 3%. The run fails as a whole, since 301
+  instances of the sign-off power list were not found in the database, so
+  their power is missing from these figures. The cause was not looked into.
 
 After the tree build the gated registers stand apart from the ungated ones.
 A trial on the same placement measured each gated group's mean arrival
@@ -50,7 +100,7 @@ partitions held out of it and a branch of their own (R16) did worse as well.
 The enables of the clock gates lose the delay of the tree below each gate,
 which the tree builder does not account for, and that remains open.
 
-.. image:: images/r17_placer_dhr_grt.png
+.. image:: images/r17_placer_dhr_final.png
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +126,6 @@ which the tree builder does not account for, and that remains open.
    * - detailed-route violations
      - not reached
      - 0
+   * - final setup and hold (sign-off, SS)
+     - not reached
+     - -21.3 ps, -63.9 ps (FF -91.7 ps, shift -670.6 ps)

@@ -18,16 +18,17 @@ engine gives SIGNOFF PASS with the same figures as R10. The forward unit is
 routed to GDS and its ECO variant is open on setup at its outputs (-56.5 ps)
 and inside (-17.8 ps), on hold in shift (-15.7 ps at scan enable) and on the
 register comparison with the RTL, which its base netlist passes. The top met
-its placement target (-18.1 ps) but its global routing did not converge in the
-west channel, where the receive slice's region had drawn the slice's input
-logic. With the whole slice but its FIFO-side take in the region (commit
-5ca0131, R17), the top meets setup at placement (+17.2 ps), global routing
-converges, and setup at global routing is -12.9 ps with a hold miss of
-68.0 ps at the result link's registers, and detailed routing ends with no
-violation. The top's finishing stage and sign-off have not run on R17, so its
-last whole sign-off run is still R13's. RTL is frozen (see below). Layout figures
-come from the runs named (runs/index.rst), function figures from the CI run
-named in the table.
+its placement target but its global routing did not converge in the west
+channel, where the receive slice's region had drawn the slice's input logic.
+With the whole slice but its FIFO-side take in the region (commit 5ca0131,
+R17) the top meets setup at placement (+17.2 ps), routes without overflow or
+detailed-route violation, and finishes at -21.3 ps of setup and -63.9 ps of
+hold at SS. Its whole sign-off (R17) passes the bench, coverage, mutants,
+gatesim, equivalence, the register comparison, crossings, LVS, macros, grid,
+routing and the SDC checks, and is open on slack, clocks, slew and IR drop
+(`signoff/pending`); its DRC had not finished at this commit. RTL is frozen (see below). Layout figures come from the
+runs named (runs/index.rst), function figures from the CI run named in the
+table.
 
 ## Targets and measured results
 
@@ -44,15 +45,15 @@ named in the table.
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
 | forward unit register comparison with the RTL | pass | 459 registers differ on the ECO netlist; the base netlist passes | R16 |
 | top placed setup at SS | at least -47 ps | +17.2 ps | R17, commit 5ca0131 (R16: -18.1 ps; R15: -120.3 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations, not yet finished to GDS (R17); 8 violations and GDS merged (R13) | R17, R13 |
-| top setup and hold at SS, final (flow report) | at least 0 | setup -45.9 ps (strip bank mux), hold -65.7 ps (result_ready) | R13 |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,246 flops, all 16 chains pass | R13 netlists |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums pass; controls -0.3 ps at SS; spread 77.3 ps at SS, 53.7 ps at FF | R13 |
+| top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged | R17 (R13: 8 violations) |
+| top setup and hold at SS, final (sign-off) | at least 0 | setup -21.3 ps (square_selected), hold -63.9 ps (result link; -91.7 ps at FF, -670.6 ps in shift at the read pointer's synchronizer) | R17 (R13: -45.9 and -65.7) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R17 netlists |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 109.9 ps at SS, 102.2 ps at FF | R17 |
 | top setup and hold at SS, global routing | at least 0, no overflow | setup -12.9 ps, hold -68.0 ps (result link registers), overflow 0 | R17 (R16: did not converge; R13: +0.1 and -43.2) |
-| top register clock latency at SS | balanced with the partitions' registers | up to 1,057 ps, against 365 ps at the forward unit's clock pin | R13, global routing (R12: 1,250 and 436) |
+| top register clock latency at SS | balanced with the partitions' registers | top registers 663.7 to 967.6 ps, partitions' registers 594.8 to 952.0 ps | R17, flat timing |
 | exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R16 engine, R14 forward |
-| top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY; VSS and VDDA pass | R13 |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDDA 0.31%; VDD and VSS not measured since the script was corrected (R13's figures charged Liberty's default activity and are void) | R13 |
+| top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY, VSS 2.67% in the strip; VDDA passes | R17 |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.63%, VSS 3.04%, VDDA 0.31%; summed VDD 1.83%, VSS 1.70%; 301 instances of the power list missing, so the run fails | R17 |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R10 netlists, forward also R14 |
 | partition clock insertion at SS | under 200 ps | engine 316 to 448 ps, forward 327 to 573 ps | R10 |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7% | R10 |
@@ -86,18 +87,17 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R17 meets setup at placement, routes globally without overflow and
-  routes in detail with no violation.
-  Its clock tree puts the clock gates on the tree builder's macro tree, ahead
-  of the register tree that is delayed to match the partitions' insertion, so
-  gated registers run hundreds of picoseconds early: after the tree build the
-  worst setup path ends at a `u_golden` gate's enable (-139.5 ps) and the worst
-  hold paths run from the result FIFO's gated entries into the result link's
-  registers (-68.0 ps after repair at global routing). The top's last whole
-  sign-off (R13) failed on scan paths between the two clocks (now chain 15
-  alone), slew on the `test_mode` net (now repaired), 8 M4 spacing markers
-  between stacked SRAMs (the stacks now stand 2 um apart) and VDD drop at the
-  PHY (3.35% against 2%). None of these fixes has been signed off yet.
+- Top (R17). The result link's registers hang late on the register tree: 113 ps
+  from the mean against 47 ps, and hold misses of 63.9 ps at SS and 91.7 ps at
+  FF from the result FIFO's gated entries. In shift the receive FIFO's read
+  pointer reaches its synchronizer's first stage 670.6 ps early at SS, since
+  that flop is clocked through the test clock mux behind the core tree; the D
+  pin is never loaded in shift, which an exception with that reason would
+  state. Setup misses by 21.3 ps into the new `square_selected` register, three
+  pins exceed the slew limit, and the spectrum write registers' clock pins see
+  120 ps of slew at TT. The station and engine boundary registers spread
+  109.9 ps against 30 ps. VSS drops 2.67% (sign-off) and 3.04% (own script) at a
+  strip clock buffer.
 - VDD reaches the PHY's pins through core M8 straps over the PHY's east band,
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
@@ -109,8 +109,8 @@ utilizations give is 554.04 x 369.36 um.
 - Clock insertion of both partitions is 1.6 to 2.9 times the specification's
   200 ps. The tree builder's delay buffers balance the ungated register tree
   against the gated FFT and datapath trees.
-- The project's exact-current IR of the top, flat timing across the levels
-  and the top's scan flush have not run on a routed top since R13.
+- The project's exact-current IR run of the top fails as a whole: 301
+  instances of the sign-off power list are not found in the database.
 - The forward unit's surviving mutants 20, 29, 90, 91, 105, 108 and the
   engine's 2, 6, 95, 98, 109 change outputs that the top never uses, by the
   arguments in doc/verification.rst. Mutant 29 rests on bounds and numerical
@@ -120,8 +120,9 @@ utilizations give is 554.04 x 369.36 um.
   blockages and on the final layout check.
 - `make signoff` from a clean checkout (R16, commit 5ac3b06) ran the
   partitions to sign-off and stopped at the top's global routing, which did
-  not converge. The top's sign-off, scan flush, IR, flat timing and final
-  layout checks did not run in it.
+  not converge. R17 (commit 5ca0131) took the top on from placement in a
+  working build folder, on R16's partition views, through the command and the
+  project's scripts; a whole `make signoff` of 5ca0131 has not run.
 
 ## Layout
 
