@@ -201,13 +201,13 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - not recorded
    * - R17
      - placer_dhr
-     - GDS, whole sign-off run (DRC unfinished)
+     - GDS, whole sign-off run
      - -21.3
      - -59.7
      - -91.7 (func, FF), -670.6 (shift, SS)
      - 0
      - 0
-     - not recorded
+     - 3,887
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

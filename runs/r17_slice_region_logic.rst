@@ -60,8 +60,15 @@ Whole sign-off of the top (eight jobs)::
    open  electrical  3 pins over 320 ps of slew (367 ps at place7441/Y)
    open  ir      VDD 3.35% at u_phy (the command's 18 mA), VSS 2.67% at a strip clock buffer
 
-DRC and the remaining checks after it had not finished when this record was
-written.
+DRC passes (3 of 3 items, after 57 minutes). The levels check fails: no run
+of the partitions' own judged the GDS copies that the top read, because their
+sign-off ran in R16's build folder. The record check compares with R13's
+figures, since this run did not write its own::
+
+   SIGNOFF FAIL placer_dhr: 21 passed; failed: routing, sdc, constrained, record;
+                open: ir, slack, clocks, electrical, levels
+   (routing, sdc and constrained fail only on their stale pending rows, since removed)
+   setup_slack_ns=-0.021317 hold_slack_ns=-0.67058 cell_area_um2=3887.3 power_mw=67.273
 
 The scan paths between the two clocks are gone: chain 15 holds the 608
 word-clock flops alone. What remains in shift is the receive FIFO's read

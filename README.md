@@ -24,9 +24,9 @@ With the whole slice but its FIFO-side take in the region (commit 5ca0131,
 R17) the top meets setup at placement (+17.2 ps), routes without overflow or
 detailed-route violation, and finishes at -21.3 ps of setup and -63.9 ps of
 hold at SS. Its whole sign-off (R17) passes the bench, coverage, mutants,
-gatesim, equivalence, the register comparison, crossings, LVS, macros, grid,
-routing and the SDC checks, and is open on slack, clocks, slew and IR drop
-(`signoff/pending`); its DRC had not finished at this commit. RTL is frozen (see below). Layout figures come from the
+gatesim, equivalence, the register comparison, crossings, LVS, DRC, macros,
+grid, routing and the SDC checks, and is open on slack, clocks, slew, IR drop
+and the levels and record checks (`signoff/pending`). RTL is frozen (see below). Layout figures come from the
 runs named (runs/index.rst), function figures from the CI run named in the
 table.
 
