@@ -54,12 +54,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -hold_margin 12 -verbose
 # Hold is repaired with scan_en free, so the scan paths are covered too. A
-# margin of 12 ps left -8.4 ps at scan_in[0] after routing (R11), and 25 ps
-# everywhere put hold buffers on the output paths that cost them 68.8 ps of
-# setup (R14). The scan inputs alone get 13 ps more, by an earlier minimum
-# arrival for this repair only.
+# margin of 12 ps left -8.4 ps at scan_in[0] after routing (R11) and -15.7 ps
+# at the SE pins (R16), and 25 ps everywhere put hold buffers on the output
+# paths that cost them 68.8 ps of setup (R14). The scan inputs and scan enable
+# alone get 13 ps more, by an earlier minimum arrival for this repair only.
 unset_case_analysis [get_ports scan_en]
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -13 $scan_inputs
 repair_timing -hold -setup_margin 10 -hold_margin 12 -verbose
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
