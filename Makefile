@@ -77,7 +77,7 @@ scan-plane_engine scan-forward_unit: scan-%:
 
 scan-placer_dhr:
 	python3 scripts/scan_shift.py placer_dhr $(ORFS_RESULTS)/placer_dhr/base/6_final.v \
-		$(ORFS_RESULTS)/plane_engine/base/6_final.v $(ORFS_RESULTS)/forward_unit/base/6_final.v \
+		$(ORFS_RESULTS)/plane_engine/base/6_final.v $(ORFS_RESULTS)/forward_unit/$(VARIANT_forward_unit)/6_final.v \
 		--build $(BUILD_ROOT)/scan/placer_dhr
 
 # A chain cut in the middle must fail the flush.
@@ -106,13 +106,13 @@ ir-placer_dhr: ir-plane_engine ir-forward_unit
 		--instance-power $(SIGNOFF_OUT)/placer_dhr/power/instances.tsv \
 		--plan-dir $(BUILD_ROOT)/placer_dhr/plan \
 		--liberty $(ORFS_RESULTS)/plane_engine/base/plane_engine_slow.lib \
-		--liberty $(ORFS_RESULTS)/forward_unit/base/forward_unit_slow.lib \
+		--liberty $(ORFS_RESULTS)/forward_unit/$(VARIANT_forward_unit)/forward_unit_slow.lib \
 		--partition plane_engine=$(IR_BUILD)/plane_engine --partition forward_unit=$(IR_BUILD)/forward_unit \
 		--out $(IR_BUILD)/placer_dhr
 
 # FLAT TIMING
 flat-timing:
-	python3 scripts/flat_timing.py --results $(ORFS_RESULTS) --out $(BUILD_ROOT)/flat_timing
+	python3 scripts/flat_timing.py --results $(ORFS_RESULTS) --variant forward_unit=$(VARIANT_forward_unit) --out $(BUILD_ROOT)/flat_timing
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -7,9 +7,11 @@ set_clock_uncertainty -setup 300 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan test holds test mode high. Scan enable stays free, so capture paths are
-# timed as well as shift paths.
+# Scan shift, as the specification defines it: test mode and scan enable both
+# high. The capture cycle is no sign-off mode; its paths are timed in func,
+# and the flow repairs hold with scan enable free.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

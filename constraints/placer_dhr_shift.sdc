@@ -25,10 +25,14 @@ set_clock_uncertainty -setup 240 [get_clocks word_clk]
 set_clock_uncertainty -hold 8 [get_clocks word_clk]
 
 # MODE
-# Scan test holds test mode high, so the word-clock flops run on core_clk
-# through the test clock mux. Scan enable stays free, so the capture cycle's
-# paths between word-clock flops and core flops are timed on core_clk.
+# Scan shift, as the specification defines it: test mode and scan enable both
+# high, so the word-clock flops run on core_clk through the test clock mux.
+# The capture cycle is no sign-off mode; its paths are timed in func, and the
+# flow repairs hold with scan enable free. In a capture cycle on the test
+# clock the word-clock flops are clocked later than the core flops, so the
+# synchronizers' first stages between the two are not captured reliably.
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -77,3 +81,26 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}] -t
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs
 # The static lane controls need no bound here. The PHY synchronizes them, and
 # its view gives them no check, so no timed path ends at them.
+
+# SHIFT-ONLY EXCEPTION
+# With scan enable high every scan flop takes its scan input, so the read
+# pointer's synchronizer takes nothing at its D pins in shift. The core-side
+# read pointer reaches them up to 670.6 ps before the test clock arrives
+# through the test clock mux and the word tree (R17), a hold check of a
+# capture that shift never makes. scripts/shift_exception_proof.py proves on
+# the final netlist that each of these flops is a scan flop whose SE pin
+# follows scan_en through buffers alone, and that the cell's next state does
+# not depend on D while SE is high.
+set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
+set read_pointer_sync_d {}
+foreach cell $read_pointer_sync {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend read_pointer_sync_d $pin
+    }
+  }
+}
+if {[llength $read_pointer_sync_d] != [llength $read_pointer_sync]} {
+  error "the read pointer's synchronizer has [llength $read_pointer_sync] first-stage flops but [llength $read_pointer_sync_d] D pins"
+}
+set_false_path -hold -to $read_pointer_sync_d

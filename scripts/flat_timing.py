@@ -33,6 +33,7 @@ def run_session(args, corner, mode):
         FLAT_NETLIST=args.netlist,
         FLAT_SPEF="" if args.no_parasitics else args.spef,
         FLAT_OUT=str(out.resolve()),
+        FLAT_VARIANTS=" ".join(args.variant),
     )
     log = out / "sta.log"
     with open(log, "w") as stream:
@@ -164,6 +165,8 @@ def main():
         description="Flat timing of placer_dhr with its partitions, one sta session for each corner and mode.")
     parser.add_argument("--results", type=Path, default=REPOSITORY / "build/orfs/results/asap7",
                         help="folder that holds LEVEL/base for every level")
+    parser.add_argument("--variant", action="append", default=[], metavar="LEVEL=VARIANT",
+                        help="read LEVEL from LEVEL/VARIANT in place of LEVEL/base")
     parser.add_argument("--netlist", default="6_final.v", help="netlist file name in each LEVEL/base")
     parser.add_argument("--spef", default="6_final.spef", help="SPEF file name in each LEVEL/base")
     parser.add_argument("--no-parasitics", action="store_true",
@@ -172,6 +175,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="sessions run at once, one thread each")
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
+    for entry in args.variant:
+        if not re.fullmatch(r"(plane_engine|forward_unit|placer_dhr)=\w+", entry):
+            parser.error(f"--variant {entry}: expected LEVEL=VARIANT")
 
     sessions = [(corner, mode) for corner in CORNERS for mode in MODES]
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:

@@ -56,13 +56,26 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 lappend libraries $repository/views/rx_phy_$corner.lib
 
 set levels {plane_engine forward_unit placer_dhr}
+# Each level is read from LEVEL/base unless FLAT_VARIANTS names another
+# variant for it (LEVEL=VARIANT, separated by spaces).
+set variants [dict create]
+foreach level $levels {
+  dict set variants $level base
+}
+foreach entry [split [string trim $::env(FLAT_VARIANTS)]] {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign [split $entry =] level variant
+  dict set variants $level $variant
+}
 foreach path $libraries {
   require $path
 }
 foreach level $levels {
-  require $results/$level/base/$netlist_name
+  require $results/$level/[dict get $variants $level]/$netlist_name
   if {$spef_name ne ""} {
-    require $results/$level/base/$spef_name
+    require $results/$level/[dict get $variants $level]/$spef_name
   }
 }
 set constraints [require $repository/constraints/placer_dhr_$mode.sdc]
@@ -118,7 +131,7 @@ proc read_level {level source target} {
 file mkdir $out/netlists
 set owner {}
 foreach level $levels {
-  set source $results/$level/base/$netlist_name
+  set source $results/$level/[dict get $variants $level]/$netlist_name
   foreach module [read_level $level $source $out/netlists/$level.v] {
     if {[dict exists $owner $module]} {
       stop "module $module is defined by both [dict get $owner $module] and $level"
@@ -153,7 +166,7 @@ if {$spef_name eq ""} {
   sta::redirect_string_begin
   set failed [catch {
     dict for {level instances} $parasitics {
-      set spef $results/$level/base/$spef_name
+      set spef $results/$level/[dict get $variants $level]/$spef_name
       if {![llength $instances]} {
         read_spef -name flat $spef
       }

@@ -41,9 +41,9 @@ lib = { slow = "$partition_views/plane_engine/base/plane_engine_slow.lib", typic
 
 [[macro]]
 name = "forward_unit"
-lef = "$partition_views/forward_unit/base/forward_unit.lef"
-gds = "$partition_views/forward_unit/base/6_final.gds"
-lib = { slow = "$partition_views/forward_unit/base/forward_unit_slow.lib", typical = "$partition_views/forward_unit/base/forward_unit_typ.lib", fast = "$partition_views/forward_unit/base/forward_unit_fast.lib" }
+lef = "$partition_views/forward_unit/eco/forward_unit.lef"
+gds = "$partition_views/forward_unit/eco/6_final.gds"
+lib = { slow = "$partition_views/forward_unit/eco/forward_unit_slow.lib", typical = "$partition_views/forward_unit/eco/forward_unit_typ.lib", fast = "$partition_views/forward_unit/eco/forward_unit_fast.lib" }
 
 [[timing.analog_port]]
 name = ["lane_p*", "lane_n*", "refclk_p", "refclk_n"]

@@ -15,10 +15,13 @@ PLANE_ENGINE_LEF ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine.lef
 PLANE_ENGINE_LIB ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine_slow.lib
 PLANE_ENGINE_FAST_LIB ?= $(PARTITION_RESULTS)/plane_engine/base/plane_engine_fast.lib
 PLANE_ENGINE_GDS ?= $(PARTITION_RESULTS)/plane_engine/base/6_final.gds
-FORWARD_UNIT_LEF ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit.lef
-FORWARD_UNIT_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_slow.lib
-FORWARD_UNIT_FAST_LIB ?= $(PARTITION_RESULTS)/forward_unit/base/forward_unit_fast.lib
-FORWARD_UNIT_GDS ?= $(PARTITION_RESULTS)/forward_unit/base/6_final.gds
+# The forward unit stands as its timing ECO, the layout that its own sign-off
+# judges.
+FORWARD_UNIT_VARIANT ?= eco
+FORWARD_UNIT_LEF ?= $(PARTITION_RESULTS)/forward_unit/$(FORWARD_UNIT_VARIANT)/forward_unit.lef
+FORWARD_UNIT_LIB ?= $(PARTITION_RESULTS)/forward_unit/$(FORWARD_UNIT_VARIANT)/forward_unit_slow.lib
+FORWARD_UNIT_FAST_LIB ?= $(PARTITION_RESULTS)/forward_unit/$(FORWARD_UNIT_VARIANT)/forward_unit_fast.lib
+FORWARD_UNIT_GDS ?= $(PARTITION_RESULTS)/forward_unit/$(FORWARD_UNIT_VARIANT)/6_final.gds
 RX_PHY_FAST_LIB ?= $(REPOSITORY)/views/rx_phy_ff.lib
 RX_PHY_TYP_LIB ?= $(REPOSITORY)/views/rx_phy_tt.lib
 RX_PHY_LEF ?= $(REPOSITORY)/views/rx_phy.lef
