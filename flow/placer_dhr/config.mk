@@ -115,7 +115,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/../cts_pre.tcl
-export POST_CTS_TCL = $(TOP_FLOW_DIR)/../cts_post.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+# Port registers further than 35 ps from the mean clock arrival at SS get a
+# buffer fed from the branch point that leads the mean by about 40 ps.
+export PORT_CLOCK_LIMIT = 35
+export PORT_CLOCK_LEAD = 40
 export HOLD_SLACK_MARGIN = 12
 # The tree builder counts the partitions and the clock gates as macro sinks
 # and by default clusters up to four of them within 518 um, which hung an
@@ -142,5 +146,6 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW_DIR)/keepouts.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/ground_join.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
   $(TOP_FLOW_DIR)/place_post.tcl
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
+  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/../port_clock_eco.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl
