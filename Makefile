@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/placer_dhr/top.mk
 
 .PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
-	scan scan-negative ir flat-timing check-final
+	scan scan-negative ir flat-timing shift-proof shift-proof-negative check-final
 
 all: model-test cases-check design-check bench
 
@@ -28,7 +28,7 @@ design-check:
 # SIGN-OFF
 # Every level from its RTL to GDS, the partitions first, then the command at
 # each level and the project's own scripts. Run with -k to see every miss.
-signoff: signoff-placer_dhr scan ir flat-timing check-final check-final-negative
+signoff: signoff-placer_dhr scan ir flat-timing shift-proof shift-proof-negative check-final check-final-negative
 
 signoff-plane_engine: views-plane_engine
 	signoff run signoff/plane_engine.toml -j 4 --record --out $(SIGNOFF_OUT)/plane_engine
@@ -113,6 +113,24 @@ ir-placer_dhr: ir-plane_engine ir-forward_unit
 # FLAT TIMING
 flat-timing:
 	python3 scripts/flat_timing.py --results $(ORFS_RESULTS) --variant forward_unit=$(VARIANT_forward_unit) --out $(BUILD_ROOT)/flat_timing
+
+# SHIFT EXCEPTION PROOF
+# The hold check that shift mode cuts at the read pointer synchronizer's D
+# pins stands only if scan_en reaches their SE pins through buffers (or an
+# even number of inverters) alone and the flops' next state ignores D with SE
+# high; proved on the final netlist.
+SHIFT_PROOF = python3 scripts/shift_exception_proof.py --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+shift-proof:
+	$(SHIFT_PROOF) --netlist $(ORFS_RESULTS)/placer_dhr/base/6_final.v --report $(BUILD_ROOT)/shift_proof/report.txt
+
+# The good test netlist must pass; the bad one, with an inverter and an AND
+# gate in front of SE, must fail.
+shift-proof-negative:
+	$(SHIFT_PROOF) --netlist tests/cases/shift_proof_good.v --report $(BUILD_ROOT)/shift_proof/good.txt
+	! $(SHIFT_PROOF) --netlist tests/cases/shift_proof_bad.v --report $(BUILD_ROOT)/shift_proof/bad.txt
+	grep -q "^FAIL flop u_receive_fifo/u_read_pointer_sync/stage_first\[0\].* odd number of inverters" $(BUILD_ROOT)/shift_proof/bad.txt
+	grep -q "^FAIL flop u_receive_fifo/u_read_pointer_sync/stage_first\[1\].* neither a buffer nor an inverter" $(BUILD_ROOT)/shift_proof/bad.txt
 
 # CONTINUOUS INTEGRATION
 ci:

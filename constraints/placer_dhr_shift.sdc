@@ -89,8 +89,8 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs
 # through the test clock mux and the word tree (R17), a hold check of a
 # capture that shift never makes. scripts/shift_exception_proof.py proves on
 # the final netlist that each of these flops is a scan flop whose SE pin
-# follows scan_en through buffers alone, and that the cell's next state does
-# not depend on D while SE is high.
+# follows scan_en through buffers, or an even number of inverters, alone, and
+# that the cell's next state does not depend on D while SE is high.
 set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
 set read_pointer_sync_d {}
 foreach cell $read_pointer_sync {
