@@ -37,12 +37,14 @@ signoff-plane_engine: views-plane_engine
 signoff-forward_unit: eco-forward_unit
 	signoff run signoff/forward_unit.toml -D variant=eco -j 4 --record --out $(SIGNOFF_OUT)/forward_unit
 
-signoff-placer_dhr: signoff-plane_engine signoff-forward_unit views-forward_unit views-placer_dhr
-	signoff run signoff/placer_dhr.toml -j 4 --record --out $(SIGNOFF_OUT)/placer_dhr
+# The top reads the forward unit's ECO views, which its ECO target writes.
+signoff-placer_dhr: signoff-plane_engine signoff-forward_unit views-placer_dhr
+	signoff run signoff/placer_dhr.toml -j 8 --record --out $(SIGNOFF_OUT)/placer_dhr
 
-check-final: views-plane_engine views-forward_unit final-placer_dhr
+check-final: views-plane_engine eco-forward_unit final-placer_dhr
 	python3 scripts/check_floorplan.py plane_engine --stage final --build-root $(BUILD_ROOT)
-	python3 scripts/check_floorplan.py forward_unit --stage final --build-root $(BUILD_ROOT)
+	python3 scripts/check_floorplan.py forward_unit --stage final --build-root $(BUILD_ROOT) \
+		--odb $(ORFS_RESULTS)/forward_unit/$(VARIANT_forward_unit)/6_final.odb
 	python3 scripts/check_top_floorplan.py --stage final --build-root $(BUILD_ROOT)
 
 # FUNCTION
