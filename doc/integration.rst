@@ -56,7 +56,7 @@ propagated and the source latency is zero, so each view carries its own
 insertion delay as the clock-tree path of ``core_clk``.
 
 ``scan_en`` is left free when the views are written, so the views keep the
-scan arcs for ``shift``. In ``func`` the top holds ``scan_en`` low and does not
+scan arcs for ``shift``, where the levels' constraints hold it at 1. In ``func`` the top holds ``scan_en`` low and does not
 time the paths into the partitions' ``scan_in`` pins, which reach only the SI
 pins of scan flops.
 

@@ -454,11 +454,18 @@ clocks are asynchronous. The crossings are:
 
 Each crossing is bounded by a maximum delay of one core period.
 
-In ``shift`` (``test_mode`` = 1) the word-clock flops are clocked from
-``core_clk`` through a ``clock_mux`` wrapper, so every flop is on a chain.
-Only ``test_mode`` is fixed in that mode. ``scan_en`` is left free, so the
-capture cycle's functional paths between the word-clock flops and the core
-flops are timed for setup and hold on ``core_clk``. In ``func`` both are 0.
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) the word-clock flops are
+clocked from ``core_clk`` through a ``clock_mux`` wrapper, so every flop is on
+a chain. In ``func`` both are 0. The capture cycle (``test_mode`` = 1,
+``scan_en`` = 0) is no sign-off mode: its paths inside each clock domain are
+those of ``func``, and the flow repairs hold with ``scan_en`` free. Its paths
+between the word-clock flops and the core flops are timed in no mode. Of
+these, only the core-side read pointer into the word side's synchronizer can
+miss hold, since the word-clock flops are clocked through the test clock mux
+behind the core tree (670.6 ps at SS in R17): the four first-stage flops of
+that synchronizer capture an unknown value in a capture cycle, and the test
+program masks them. In ``shift`` their D pins take nothing, so the hold check
+there is cut, with a proof on the final netlist (``make shift-proof``).
 
 Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R, with the test
 enable driven by ``scan_en``. The wrapper's enable is forced on while the
