@@ -14,6 +14,7 @@ those flops ignore D. On the netlist this script proves that:
 Anything that cannot be read or decided is a failure.
 """
 import argparse
+import bisect
 import gzip
 import itertools
 import os
@@ -21,6 +22,8 @@ import re
 import sys
 import traceback
 from pathlib import Path
+
+from netlist_reader import NetlistError, check_statements, parse_netlist
 
 DEFAULT_PATTERN = r"^u_receive_fifo[./]u_read_pointer_sync[./]stage_first"
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
@@ -39,265 +42,34 @@ class ProofError(Exception):
 
 
 # STRUCTURAL VERILOG
-# Tokens are kept as strings; the first character tells their kind. Line
-# numbers are found again from a token's index only when a message needs one.
-VERILOG_TOKEN = re.compile(
-    r"//[^\n]*|/\*.*?\*/"
-    r"|\\\S+"
-    r"|[A-Za-z_][\w$]*"
-    r"|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ?_]+|\d+"
-    r"|\S", re.S)
-END = ""
-DECLARATIONS = {"input", "output", "inout", "wire", "tri", "reg", "supply0", "supply1", "wand", "wor"}
-DIRECTIONS = {"input", "output", "inout"}
-UNSUPPORTED = {"always", "initial", "parameter", "localparam", "defparam", "generate", "function",
-               "task", "specify", "genvar", "integer", "module", "primitive", "table", "begin"}
-
-
-def is_identifier(token):
-    return (token[:1] == "\\" and len(token) > 1) or token[:1].isalpha() or token[:1] == "_"
-
-
-def is_number(token):
-    return token[:1].isdigit() or token[:1] == "'"
-
-
-class Instance:
-    def __init__(self, master, name, reader, index):
-        self.master = master
-        self.name = name
-        self.reader = reader
-        self.index = index
-        self.connections = {}
-
-    @property
-    def line(self):
-        return self.reader.where(self.index)
-
-
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.ports = []
-        self.directions = {}
-        self.ranges = {}
-        self.instances = []
-        self.assigns = []
-
-    def bits(self, name):
-        """Every bit of a net, most significant first; scalars have index None."""
-        bounds = self.ranges.get(name)
-        if bounds is None:
-            return [(name, None)]
-        msb, lsb = bounds
-        step = -1 if msb >= lsb else 1
-        return [(name, index) for index in range(msb, lsb + step, step)]
-
-
-def constant_bits(text, where):
-    """A Verilog number as bits, most significant first, each (None, '0'|'1'|'x'|'z')."""
-    if "'" not in text:
-        value, width, base = text, 32, "d"
-    else:
-        size, value = text.split("'")
-        width = int(size) if size else 32
-        value = value.lstrip("sS")
-        base, value = value[0].lower(), value[1:].replace("_", "")
-    if base == "b":
-        digits = value
-    elif base in "ho":
-        size = 4 if base == "h" else 3
-        digits = "".join(d * size if d in "xXzZ?" else format(int(d, 16 if size == 4 else 8), f"0{size}b")
-                         for d in value)
-    elif value.isdigit():
-        digits = format(int(value), "b")
-    else:
-        raise ProofError(f"{where}: constant {text} cannot be read")
-    digits = digits.lower().replace("?", "z")
-    pad = digits[0] if digits[0] in "xz" else "0"
-    return [(None, d) for d in digits.rjust(width, pad)[-width:]]
-
-
-class VerilogReader:
-    def __init__(self, path):
-        self.path = path
-        try:
-            self.text = Path(path).read_text()
-        except OSError as error:
-            raise ProofError(f"netlist {path} cannot be read: {error.strerror}")
-        except UnicodeDecodeError as error:
-            raise ProofError(f"netlist {path} is not text: {error}")
-        self.tokens = [t for t in VERILOG_TOKEN.findall(self.text) if t[:2] not in ("//", "/*")]
-        self.tokens += [END] * 8
-        self.position = 0
-
-    def where(self, index):
-        """File and line of the token at index."""
-        count = -1
-        for match in VERILOG_TOKEN.finditer(self.text):
-            if match.group()[:2] in ("//", "/*"):
-                continue
-            count += 1
-            if count == index:
-                return f"{self.path}:{self.text.count(chr(10), 0, match.start()) + 1}"
-        return f"{self.path}: end of file"
-
-    def fail(self, message, index=None):
-        raise ProofError(f"{self.where(self.position if index is None else index)}: {message}")
-
-    def peek(self, ahead=0):
-        return self.tokens[self.position + ahead]
-
-    def take(self):
-        token = self.tokens[self.position]
-        if token == END:
-            self.fail("unexpected end of file")
-        self.position += 1
-        return token
-
-    def expect(self, symbol):
-        if self.tokens[self.position] != symbol:
-            self.fail(f"expected '{symbol}', found '{self.tokens[self.position]}'")
-        self.position += 1
-
-    def identifier(self):
-        token = self.tokens[self.position]
-        if not is_identifier(token):
-            self.fail(f"expected a name, found '{token}'")
-        self.position += 1
-        return token[1:] if token[0] == "\\" else token
-
-    def integer(self):
-        token = self.tokens[self.position]
-        if not token.isdigit():
-            self.fail(f"expected an index, found '{token}'")
-        self.position += 1
-        return int(token)
-
-    def expression(self, module):
-        """A net expression as a list of bits, most significant first."""
-        token = self.peek()
-        if token == "{":
-            self.take()
-            bits = self.expression(module)
-            while self.peek() == ",":
-                self.take()
-                bits += self.expression(module)
-            self.expect("}")
-            return bits
-        if is_number(token):
-            self.take()
-            return constant_bits(token, self.where(self.position - 1))
-        name = self.identifier()
-        if self.peek() == "[":
-            self.take()
-            first = self.integer()
-            if self.peek() == ":":
-                self.take()
-                last = self.integer()
-                self.expect("]")
-                step = -1 if first >= last else 1
-                return [(name, index) for index in range(first, last + step, step)]
-            self.expect("]")
-            return [(name, first)]
-        return module.bits(name)
-
-    def declaration(self, module, keyword, in_header=False):
-        """input/output/wire... [range] name, name ... up to ';' (or ',' and ')' in an ANSI header)."""
-        if self.peek() in ("wire", "reg", "tri"):
-            self.take()
-        bounds = None
-        if self.peek() == "[":
-            self.take()
-            msb = self.integer()
-            self.expect(":")
-            lsb = self.integer()
-            self.expect("]")
-            bounds = (msb, lsb)
-        while True:
-            net = self.identifier()
-            module.ranges[net] = bounds
-            if keyword in DIRECTIONS:
-                module.directions[net] = keyword
-                if in_header:
-                    module.ports.append(net)
-            if self.peek() != ",":
-                break
-            if in_header and self.peek(1) in DIRECTIONS:
-                break
-            self.take()
-        if not in_header:
-            self.expect(";")
-
-    def header(self, module):
-        if self.peek() == "#":
-            self.fail("module parameters are not supported")
-        if self.peek() == "(":
-            self.take()
-            while self.peek() != ")":
-                if self.peek() == ",":
-                    self.take()
-                elif self.peek() in DIRECTIONS:
-                    self.declaration(module, self.take(), in_header=True)
-                else:
-                    module.ports.append(self.identifier())
-            self.take()
-        self.expect(";")
-
-    def instance(self, module, master, index):
-        if self.peek() == "#":
-            self.fail("instance parameters are not supported")
-        cell = Instance(master, self.identifier(), self, index)
-        if self.peek() == "[":
-            self.fail("instance arrays are not supported")
-        self.expect("(")
-        while self.peek() != ")":
-            if self.peek() == ",":
-                self.take()
-                continue
-            if self.peek() != ".":
-                self.fail(f"instance {cell.name} connects by position; only named connections can be read")
-            self.take()
-            pin = self.identifier()
-            self.expect("(")
-            bits = [] if self.peek() == ")" else self.expression(module)
-            self.expect(")")
-            if pin in cell.connections:
-                self.fail(f"pin {pin} of {cell.name} is connected twice", index)
-            cell.connections[pin] = bits
-        self.take()
-        self.expect(";")
-        module.instances.append(cell)
-
-    def read(self):
-        modules = {}
-        while self.peek() != END:
-            self.expect("module")
-            module = Module(self.identifier())
-            self.header(module)
-            while True:
-                index = self.position
-                token = self.take()
-                if token == "endmodule":
-                    break
-                if token in DECLARATIONS:
-                    self.declaration(module, token)
-                elif token == "assign":
-                    left = self.expression(module)
-                    self.expect("=")
-                    right = self.expression(module)
-                    self.expect(";")
-                    if len(left) != len(right):
-                        self.fail(f"assign joins {len(left)} bits to {len(right)} bits", index)
-                    module.assigns.append((left, right))
-                elif is_identifier(token) and token not in UNSUPPORTED:
-                    self.instance(module, token[1:] if token[0] == "\\" else token, index)
-                else:
-                    self.fail(f"'{token}' is not structural Verilog this reader accepts", index)
-            if module.name in modules:
-                raise ProofError(f"{self.path}: module {module.name} is defined twice")
-            modules[module.name] = module
-        return modules
+# The netlist is read by scripts/netlist_reader.py, as for the scan shift
+# simulation. Its statement check runs first, so a construct the reader could
+# misread (instance parameters, positional connections, behavioural code) is a
+# failure with the file and line, not a wrong netlist.
+def read_netlist(path):
+    """The netlist's modules; each instance gets its file and line for messages."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ProofError(f"netlist {path} cannot be read: {error.strerror}")
+    except UnicodeDecodeError as error:
+        raise ProofError(f"netlist {path} is not text: {error}")
+    try:
+        check_statements(path, text)
+        modules, _ = parse_netlist(path)
+    except NetlistError as error:
+        raise ProofError(str(error))
+    line_starts = [0] + [match.end() for match in re.finditer("\n", text)]
+    for module in modules.values():
+        # The reader does not compare the widths of an assign's sides, and
+        # Connectivity joins their bits in order, so they must be equal.
+        for left, right in module.assigns:
+            if len(left) != len(right):
+                raise ProofError(f"{path}: an assign in {module.name} joins {plural(len(left), 'bit')} to "
+                                 f"{plural(len(right), 'bit')} ({bit_name(left[0])} = {bit_name(right[0])})")
+        for cell in module.instances:
+            cell.line = f"{path}:{bisect.bisect_right(line_starts, cell.master_span[0])}"
+    return modules
 
 
 def top_module(modules, path):
@@ -786,7 +558,7 @@ def run(args, lines):
     liberty_dir = Path(args.liberty_dir)
     if not liberty_dir.is_dir():
         raise ProofError(f"Liberty directory {liberty_dir} does not exist")
-    top = top_module(VerilogReader(netlist).read(), netlist)
+    top = top_module(read_netlist(netlist), netlist)
     if top.directions.get(args.port) != "input" or args.port not in top.ports:
         raise ProofError(f"{top.name} has no input port {args.port}")
     matched = [cell for cell in top.instances if pattern.search(cell.name)]
