@@ -5,8 +5,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_ROOT ?= build
 FLOW_CORES ?= 4
-# Placement differs with the thread count; the top's runs use eight (R13).
-TOP_CORES ?= 8
+# Placement differs with the thread count, so it is pinned. The top runs
+# after its partitions, beside at most their sign-off of four jobs, and takes
+# eleven threads from R18 on (eight in R13 to R17).
+TOP_CORES ?= 11
 
 TOP_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_BUILD = $(abspath $(BUILD_ROOT))
