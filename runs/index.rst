@@ -208,6 +208,33 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 3,887
+   * - R18
+     - plane_engine
+     - GDS in the build folder of the whole run, SIGNOFF PASS (``scan_en`` held in shift)
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774
+   * - R18
+     - forward_unit
+     - ECO with ``scan_en``'s extra hold margin, GDS, whole sign-off run
+     - -20.2 (-59.1 at output ports)
+     - -696.7
+     - -1.3
+     - 0
+     - 0
+     - 8,553
+   * - R18
+     - placer_dhr
+     - global routing on the forward unit's ECO views; the routing after its repair had not ended when recorded
+     - -24.9 (placed), -128.4 (after the tree build), -205.6 (repair at global routing)
+     - -994.2 (placed)
+     - -348.3 (after the tree build), -54.2 (repair at global routing, with its 12 ps margin)
+     - 0 (first round)
+     - not routed
+     - not recorded
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

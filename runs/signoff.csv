@@ -1,17 +1,17 @@
 name,figure,value
 forward_unit,bench_frame_cycles,51034
-forward_unit,cell_area_um2,8552.39
+forward_unit,cell_area_um2,8553.12
 forward_unit,core_area_um2,38725.6
 forward_unit,die_area_um2,39610.9
 forward_unit,excepted_endpoints,0
-forward_unit,exceptions,3
-forward_unit,hold_slack_ns,-0.015748
+forward_unit,exceptions,4
+forward_unit,hold_slack_ns,-0.001334
 forward_unit,period_ns,0.941
-forward_unit,power_mw,50.9205
-forward_unit,setup_slack_ns,-0.056549
+forward_unit,power_mw,50.9198
+forward_unit,setup_slack_ns,-0.059092
 forward_unit,synth_cells,56203
-forward_unit,timed_endpoints,38759
-forward_unit,wire_length_um,301228
+forward_unit,timed_endpoints,31502
+forward_unit,wire_length_um,301222
 placer_dhr,bench_frame_cycles,51034
 placer_dhr,cell_area_um2,3841.33
 placer_dhr,core_area_um2,202650
@@ -30,11 +30,11 @@ plane_engine,cell_area_um2,4774.41
 plane_engine,core_area_um2,20518.7
 plane_engine,die_area_um2,21147.4
 plane_engine,excepted_endpoints,0
-plane_engine,exceptions,3
+plane_engine,exceptions,4
 plane_engine,hold_slack_ns,0.005387
 plane_engine,period_ns,0.941
 plane_engine,power_mw,35.7977
 plane_engine,setup_slack_ns,0.007812
 plane_engine,synth_cells,33306
-plane_engine,timed_endpoints,19483
+plane_engine,timed_endpoints,15854
 plane_engine,wire_length_um,142461

@@ -12,23 +12,25 @@ a PHY black box.
 
 ![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
-**Status: not signed off.** Every level was built again from a clean
-checkout of commit 5ac3b06 with the targets of `make signoff` (R16). The plane
-engine gives SIGNOFF PASS with the same figures as R10. The forward unit is
-routed to GDS and its ECO variant is open on setup at its outputs (-56.5 ps)
-and inside (-17.8 ps), on hold in shift (-15.7 ps at scan enable) and on the
-register comparison with the RTL, which its base netlist passes. The top met
-its placement target but its global routing did not converge in the west
-channel, where the receive slice's region had drawn the slice's input logic.
-With the whole slice but its FIFO-side take in the region (commit 5ca0131,
-R17) the top meets setup at placement (+17.2 ps), routes without overflow or
-detailed-route violation, and finishes at -21.3 ps of setup and -63.9 ps of
-hold at SS. Its whole sign-off (R17) passes the bench, coverage, mutants,
-gatesim, equivalence, the register comparison, crossings, LVS, DRC, macros,
-grid, routing and the SDC checks, and is open on slack, clocks, slew, IR drop
-and the levels and record checks (`signoff/pending`). RTL is frozen (see below). Layout figures come from the
-runs named (runs/index.rst), function figures from the CI run named in the
-table.
+**Status: not signed off.** R18 builds every level in one build folder
+from a clean clone (commits 23b7381 to 78905e3, whose partition sources and
+scripts are the same). The plane engine gives SIGNOFF PASS with R10's
+figures. The forward unit's ECO is open on setup at its outputs (-59.1 ps),
+where the hold repair lengthened a stem that the output shares with the
+corner-turn SRAMs' write data and a scan input, and inside (-20.2 ps), on
+hold at FF (-1.3 ps) and on the register comparison with the RTL. From R18
+on the top reads the forward unit's ECO views, the layout that the forward
+unit's own sign-off judges, and every level's shift mode holds `scan_en` at
+1 as the specification defines it. With those views the top's tree build
+put eleven delay buffers ahead of its register tree: after it, at SS with
+placement parasitics, the unpacker's registers are clocked at 1,298 ps, the
+forward unit's clock pin at 417 ps and the gated result FIFO entries at
+800 ps. The top placed at -24.9 ps, and its global routing (R18) misses by
+more than R17's, which read the base views and finished at -21.3 ps of setup
+and -63.9 ps of hold. No level but the engine is signed
+off; `signoff/pending` lists every open check. RTL is frozen (see below).
+Layout figures come from the runs named (runs/index.rst), function figures
+from the CI run named in the table.
 
 ## Targets and measured results
 
@@ -39,22 +41,22 @@ table.
 | mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commits f632be4 and eccb5a7 |
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
-| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R16 (R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | -17.8 ps (18 endpoints), -56.5 ps at output ports (44 of 145) | R16 (R15 the same, R14: -13.1 and -68.8) |
-| forward unit hold, sign-off | at least 0 | -15.7 ps (shift, SS, scan enable), -1.9 ps (FF) | R16 (R14: +1.1 ps) |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R18 (R16, R10 the same) |
+| forward unit setup at SS, sign-off | at least 0 | -20.2 ps (17 endpoints), -59.1 ps at output ports (44 of 145) | R18 (R16: -17.8 and -56.5) |
+| forward unit hold, sign-off | at least 0 | -1.3 ps (FF, three scan inputs); no miss in shift | R18 (R16: -15.7 ps at scan enable in shift) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
-| forward unit register comparison with the RTL | pass | 459 registers differ on the ECO netlist; the base netlist passes | R16 |
-| top placed setup at SS | at least -47 ps | +17.2 ps | R17, commit 5ca0131 (R16: -18.1 ps; R15: -120.3 ps) |
+| forward unit register comparison with the RTL | pass | 459 registers differ on the ECO netlist; the base netlist passes | R18 (ECO), R16 (base) |
+| top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged | R17 (R13: 8 violations) |
 | top setup and hold at SS, final (sign-off) | at least 0 | setup -21.3 ps (square_selected), hold -63.9 ps (result link; -91.7 ps at FF, -670.6 ps in shift at the read pointer's synchronizer) | R17 (R13: -45.9 and -65.7) |
 | scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R17 netlists |
 | flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 109.9 ps at SS, 102.2 ps at FF | R17 |
-| top setup and hold at SS, global routing | at least 0, no overflow | setup -12.9 ps, hold -68.0 ps (result link registers), overflow 0 | R17 (R16: did not converge; R13: +0.1 and -43.2) |
+| top setup and hold at SS, global routing | at least 0, no overflow | overflow 0; after repair setup -205.6 ps (forward unit's pixel inputs), hold -54.2 ps with the 12 ps margin (result link) | R18 (R17, base views: -12.9 and -68.0; R16: did not converge) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 663.7 to 967.6 ps, partitions' registers 594.8 to 952.0 ps | R17, flat timing |
-| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R16 engine, R14 forward |
+| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R18 (R16 the same) |
 | top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY, VSS 2.67% in the strip; VDDA passes | R17 |
 | top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.63%, VSS 3.04%, VDDA 0.31%; summed VDD 1.83%, VSS 1.70%; 301 instances of the power list missing, so the run fails | R17 |
-| scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R10 netlists, forward also R14 |
+| scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
 | partition clock insertion at SS | under 200 ps | engine 316 to 448 ps, forward 327 to 573 ps | R10 |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7% | R10 |
 | engine utilization, start | 52% | 51.9% (52.8% final) | R10 |
@@ -87,25 +89,33 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top (R17). The result link's registers hang late on the register tree: 113 ps
-  from the mean against 47 ps, and hold misses of 63.9 ps at SS and 91.7 ps at
-  FF from the result FIFO's gated entries. In shift the receive FIFO's read
-  pointer reaches its synchronizer's first stage 670.6 ps early at SS, since
-  that flop is clocked through the test clock mux behind the core tree; the D
-  pin is never loaded in shift, which an exception with that reason would
-  state. Setup misses by 21.3 ps into the new `square_selected` register, three
-  pins exceed the slew limit, and the spectrum write registers' clock pins see
-  120 ps of slew at TT. The station and engine boundary registers spread
-  109.9 ps against 30 ps. VSS drops 2.67% (sign-off) and 3.04% (own script) at a
-  strip clock buffer.
+- Top. R18 reads the forward unit's ECO views, and its tree build puts the
+  top's register tree hundreds of picoseconds after the partitions' registers
+  and the top's own gated groups (eleven delay buffers ahead of the register
+  tree's root). Its global routing converged, but the repair after it ended
+  at -205.6 ps of setup into the forward unit's pixel inputs and -54.2 ps of
+  hold into the result link; the run did not reach detailed routing in time
+  for this record. The last finished top (R17, base views) stands in
+  `signoff/pending`: setup -21.3 ps into `square_selected`, hold -63.9 ps at
+  SS and -91.7 ps at FF into the result link, whose registers hung 113 ps
+  from the mean against 47 ps, three pins over the slew limit, 120 ps of
+  clock slew at TT on the spectrum write registers, the station and engine
+  spread of 109.9 ps against 30 ps, and VSS drops of 2.67% (sign-off) and
+  3.04% (own script) at a strip clock buffer. R17's shift hold miss at the
+  read pointer's synchronizer (-670.6 ps) is a D pin that shift never loads;
+  the shift mode now cuts it, with a proof on the final netlist, and the
+  capture cycle's crossing paths are timed in no mode (DR-14).
 - VDD reaches the PHY's pins through core M8 straps over the PHY's east band,
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
   VDD pins need to move to its east edge, fed from the grid beside it.
-- Forward unit (R16, the same as R15): setup -56.5 ps at the spectrum outputs,
-  where hold buffers sit on the output paths, -17.8 ps on the twiddle
-  multipliers' first stage, and hold -15.7 ps at scan enable in shift. The
-  register comparison fails on the ECO netlist only.
+- Forward unit (R18): setup -59.1 ps at the spectrum outputs, whose paths run
+  through hold buffers on a stem shared with the corner-turn SRAMs' write
+  data and a scan input, -20.2 ps on the twiddle multipliers' first stage,
+  and hold -1.3 ps at FF. The register comparison fails on the ECO netlist
+  only.
+- Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
+  `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - Clock insertion of both partitions is 1.6 to 2.9 times the specification's
   200 ps. The tree builder's delay buffers balance the ungated register tree
   against the gated FFT and datapath trees.
@@ -118,11 +128,10 @@ utilizations give is 554.04 x 369.36 um.
 - The PHY LEF blocks M1 to M6 over the PHY. M7 is left open for its supply
   straps, so the rule of no signal wire over the PHY rests on the top's own
   blockages and on the final layout check.
-- `make signoff` from a clean checkout (R16, commit 5ac3b06) ran the
-  partitions to sign-off and stopped at the top's global routing, which did
-  not converge. R17 (commit 5ca0131) took the top on from placement in a
-  working build folder, on R16's partition views, through the command and the
-  project's scripts; a whole `make signoff` of 5ca0131 has not run.
+- `make signoff` has not run whole in one go. R18 ran its targets in one
+  build folder from a clean clone: the partitions to sign-off, and the top to
+  global routing. `make signoff` runs its steps one after another; with
+  `-j` the top's stages do not wait for the partitions' views.
 
 ## Layout
 
