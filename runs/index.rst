@@ -228,7 +228,7 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 8,553
    * - R18
      - placer_dhr
-     - global routing on the forward unit's ECO views; the routing after its repair had not ended when recorded
+     - global routing on the forward unit's ECO views; the routing after its repair did not end in 27 minutes and was stopped
      - -24.9 (placed), -128.4 (after the tree build), -205.6 (repair at global routing)
      - -994.2 (placed)
      - -348.3 (after the tree build), -54.2 (repair at global routing, with its 12 ps margin)

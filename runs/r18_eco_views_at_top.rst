@@ -107,9 +107,12 @@ Global routing converged without overflow in its first round (overflow 0,
 4 min 32 s). Its timing repair then took 58 minutes (3,456 s) and ended at
 -205.6 ps of setup, at ``u_forward/pixel_data[2]``, and at -54.2 ps of hold
 as the repair counts it (with its 12 ps margin), at
-``u_result/result_data[56]``, from 1,507 endpoints with hold misses. The routing after that repair was still running
-when this record was written, and the top's detailed routing, finishing,
-sign-off and the project's scripts on the top were not reached in this run.
+``u_result/result_data[56]``, from 1,507 endpoints with hold misses. The
+incremental routing after that repair (which had displaced cells by up to
+28.6 um and raised placed wire length by 6%) then spent 27 minutes taking the
+non-default rules off clock nets to relieve congestion (GRT-0273) without
+ending, and was stopped. The top's detailed routing, finishing, sign-off and
+the project's scripts on the top were not reached in this run.
 
 .. image:: images/r18_placer_dhr_place.png
 

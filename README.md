@@ -94,8 +94,8 @@ utilizations give is 554.04 x 369.36 um.
   and the top's own gated groups (eleven delay buffers ahead of the register
   tree's root). Its global routing converged, but the repair after it ended
   at -205.6 ps of setup into the forward unit's pixel inputs and -54.2 ps of
-  hold into the result link; the run did not reach detailed routing in time
-  for this record. The last finished top (R17, base views) stands in
+  hold into the result link, and the routing after the repair did not end
+  in 27 minutes and was stopped. The last finished top (R17, base views) stands in
   `signoff/pending`: setup -21.3 ps into `square_selected`, hold -63.9 ps at
   SS and -91.7 ps at FF into the result link, whose registers hung 113 ps
   from the mean against 47 ps, three pins over the slew limit, 120 ps of
@@ -129,8 +129,8 @@ utilizations give is 554.04 x 369.36 um.
   straps, so the rule of no signal wire over the PHY rests on the top's own
   blockages and on the final layout check.
 - `make signoff` has not run whole in one go. R18 ran its targets in one
-  build folder from a clean clone: the partitions to sign-off, and the top to
-  global routing. `make signoff` runs its steps one after another; with
+  build folder from a clean clone: the partitions to sign-off, and the top
+  through global routing's repair, where it was stopped. `make signoff` runs its steps one after another; with
   `-j` the top's stages do not wait for the partitions' views.
 
 ## Layout
