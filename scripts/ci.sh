@@ -80,7 +80,8 @@ step abstracts make ci-abstracts BUILD_ROOT="$BUILD_ROOT"
 step early_forward_unit signoff_step "$LOGS/early_forward_unit" signoff/forward_unit.toml \
   --early "$BUILD_ROOT/orfs/results/asap7/forward_unit/base/2_floorplan.odb" \
   --out "$BUILD_ROOT/signoff/forward_unit.early"
-step synth_placer_dhr make synth-placer_dhr BUILD_ROOT="$BUILD_ROOT"
+# The CI abstracts are written in the partitions' base variant.
+step synth_placer_dhr make synth-placer_dhr BUILD_ROOT="$BUILD_ROOT" FORWARD_UNIT_VARIANT=base
 # The partitions' CI abstracts have a slow view only, so the top's early check
 # takes the partitions as black boxes, as it does before any view exists.
 step early_placer_dhr signoff_step "$LOGS/early_placer_dhr" signoff/placer_dhr.toml \
