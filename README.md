@@ -180,6 +180,10 @@ checks, lock, design, bench, mutants and coverage at every level, the
 four-state simulation, the flow through placement of the plane engine with the
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
-must fail), and `signoff run --early` at every level. On a clean clone of
-commit 5ca0131 it ended with `ci: 16 passed, 0 failed` in 24 minutes.
+must fail), a negative case of the shift exception proof, and `signoff run
+--early` at every level. On a clean clone of commit 0a0e0c3 it ended with
+`ci: 15 passed, 2 failed` in 24 minutes: the top's synthesis looked for the
+forward unit's ECO views, which CI does not build. Commit c4601e0 synthesizes
+the top on CI's base-variant abstracts, and both steps then passed when run
+again alone in that clone; the whole CI has not run on it.
 `build/` is a link to a folder outside the checkout and is not committed.
