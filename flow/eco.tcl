@@ -40,6 +40,8 @@ foreach net [$block getNets] {
 if {[info exists ::env(PORT_CLOCK_LIMIT)]} {
   source [file join [file dirname [info script]] port_clock_eco.tcl]
 }
+source [file join [file dirname [info script]] hold_branches.tcl]
+detailed_placement
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -53,15 +55,18 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -hold_margin 12 -verbose
+
 # Hold is repaired with scan_en free, so the scan paths are covered too. A
-# margin of 12 ps left -8.4 ps at scan_in[0] after routing (R11) and -15.7 ps
-# at the SE pins (R16), and 25 ps everywhere put hold buffers on the output
-# paths that cost them 68.8 ps of setup (R14). The scan inputs and scan enable
-# alone get 13 ps more, by an earlier minimum arrival for this repair only.
+# margin of 12 ps left -8.4 ps at scan_in[0] after routing (R11), -15.7 ps at
+# the SE pins (R16) and -1.3 ps at FF on three SI pins (R18). 25 ps everywhere
+# put hold buffers on the output paths that cost them 68.8 ps of setup (R14),
+# on the stems that the outputs now no longer share with SRAM and SI loads,
+# so the margin is 16 ps. The scan inputs and scan enable alone get 13 ps
+# more, by an earlier minimum arrival for this repair only.
 unset_case_analysis [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -13 $scan_inputs
-repair_timing -hold -setup_margin 10 -hold_margin 12 -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 16 -verbose
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
