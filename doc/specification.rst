@@ -569,11 +569,22 @@ Clock insertion
 
 Each partition's clock pin sits at the middle of its strip-facing edge (the
 forward unit's on its east edge at the horizontal channel), and its own
-insertion delay stays under 200 ps at SS. The top's tree balances the
-partitions' clock pins against the insertion of their abstracts, and the
-result-link registers sit on a short branch at the strip's north end. The
-boundary registers of all engines and the strip's stations are within 30 ps at
-every corner, measured by flat timing.
+insertion delay stays under 200 ps at SS. The boundary registers of all
+engines and the strip's stations are within 30 ps at every corner, measured
+by flat timing.
+
+The top's clock has two trees from the port. The partitions' clock pins hang
+on a tree of their own, with a repeater every 40 um: a trunk from the port
+down the strip to the forward unit's pin row, a branch west to the forward
+unit, and a branch that splits north and south to the engines' pin rows and
+then east and west to the four engines, so that the engines are reached over
+equal lengths. The engines' branch is lengthened with delay buffers until the
+engines' registers (pin arrival plus the view's insertion) meet the forward
+unit's at SS. The top's registers, clock gates and SRAMs hang on the tree that
+the tree builder builds, which balances the gated groups against the ungated
+registers. A chain of buffers between the port and that tree brings the mean
+arrival at the top's registers to the partitions' registers at SS. The
+result-link registers then move to a branch within 35 ps of that mean.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -114,18 +114,20 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 # CLOCK TREE
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/../cts_pre.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 # Port registers further than 35 ps from the mean clock arrival at SS get a
 # buffer fed from the branch point that leads the mean by about 40 ps.
 export PORT_CLOCK_LIMIT = 35
 export PORT_CLOCK_LEAD = 40
 export HOLD_SLACK_MARGIN = 12
-# The tree builder counts the partitions and the clock gates as macro sinks
-# and by default clusters up to four of them within 518 um, which hung an
-# engine's clock pin behind a leaf at the forward unit, 130 um away across the
-# engine (340 ps of wire and 1 ns of slew at the pin, R12). Each macro sink
-# gets a leaf of its own.
+# The partitions' clock pins get a tree of their own with a repeater every
+# 40 um, apart from the tree build, and the top's tree a delay chain at the
+# port (cts_pre.tcl, clock_align.tcl). The tree builder counts the clock
+# gates as macro sinks and by default clusters up to four of them within
+# 518 um; each gets a leaf of its own (R12 hung an engine's clock pin 130 um
+# away behind such a leaf, when the partitions were sinks of the same tree).
+export PARTITION_CLOCK_STEP = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_max_diameter 40
 
@@ -146,6 +148,6 @@ $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_FLOW_DIR)/keepouts.tcl
 $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/ground_join.tcl
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
   $(TOP_FLOW_DIR)/place_post.tcl
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
-  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/../port_clock_eco.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
+  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/../port_clock_eco.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -13,6 +13,7 @@ proc repair_timing_helper {args} {
 source [file join [file dirname [info script]] .. cts_post.tcl]
 rename repair_timing_helper {}
 rename flow_repair_timing_helper repair_timing_helper
+source [file join [file dirname [info script]] clock_align.tcl]
 
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. port_clock_eco.tcl]
