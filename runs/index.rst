@@ -235,6 +235,33 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0 (first round)
      - not routed
      - not recorded
+   * - R19
+     - plane_engine
+     - GDS, SIGNOFF PASS
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774
+   * - R19
+     - forward_unit
+     - ECO with hold branches, GDS, whole sign-off run (register comparison passes)
+     - -14.4
+     - not read
+     - +3.8
+     - 0
+     - 0
+     - 8,654
+   * - R19
+     - placer_dhr
+     - trial through the tree build on the forward unit's base views, own build folder
+     - -6.4 (repair after the tree build)
+     - -8.9
+     - -100.5 (repair after the tree build, with its 12 ps margin)
+     - not routed
+     - not routed
+     - not recorded
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

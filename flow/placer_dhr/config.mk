@@ -116,10 +116,11 @@ export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
-# Port registers further than 35 ps from the mean clock arrival at SS get a
-# buffer fed from the branch point that leads the mean by about 40 ps.
-export PORT_CLOCK_LIMIT = 35
-export PORT_CLOCK_LEAD = 40
+# The port register step of the forward unit's ECO is not used here: behind
+# the top's delay chain its buffer for the result link hung 345 ps of wire
+# below a far branch point and clocked the result registers 400 ps after the
+# mean (trial on the partitions' base views), which the hold repair could not
+# meet.
 export HOLD_SLACK_MARGIN = 12
 # The partitions' clock pins get a tree of their own with a repeater every
 # 40 um, apart from the tree build, and the top's tree a delay chain at the

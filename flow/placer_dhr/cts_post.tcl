@@ -15,8 +15,10 @@ rename repair_timing_helper {}
 rename flow_repair_timing_helper repair_timing_helper
 source [file join [file dirname [info script]] clock_align.tcl]
 
-estimate_parasitics -placement
-source [file join [file dirname [info script]] .. port_clock_eco.tcl]
+if {[info exists ::env(PORT_CLOCK_LIMIT)]} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] .. port_clock_eco.tcl]
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

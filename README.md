@@ -12,22 +12,19 @@ a PHY black box.
 
 ![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
-**Status: not signed off.** R18 builds every level in one build folder
-from a clean clone (commits 23b7381 to 78905e3, whose partition sources and
-scripts are the same). The plane engine gives SIGNOFF PASS with R10's
-figures. The forward unit's ECO is open on setup at its outputs (-59.1 ps),
-where the hold repair lengthened a stem that the output shares with the
-corner-turn SRAMs' write data and a scan input, and inside (-20.2 ps), on
-hold at FF (-1.3 ps) and on the register comparison with the RTL. From R18
-on the top reads the forward unit's ECO views, the layout that the forward
-unit's own sign-off judges, and every level's shift mode holds `scan_en` at
-1 as the specification defines it. With those views the top's tree build
-put eleven delay buffers ahead of its register tree: after it, at SS with
-placement parasitics, the unpacker's registers are clocked at 1,298 ps, the
-forward unit's clock pin at 417 ps and the gated result FIFO entries at
-800 ps. The top placed at -24.9 ps, and its global routing (R18) misses by
-more than R17's, which read the base views and finished at -21.3 ps of setup
-and -63.9 ps of hold. No level but the engine is signed
+**Status: not signed off.** R19 (commits ca49960 to b965e85) rebuilt both
+partitions from an empty build folder. The plane engine gives SIGNOFF PASS
+with R10's figures. The forward unit's ECO now takes hold buffers off
+register stems that also lead to logic and gives SRAM and scan loads
+branches of their own before its hold repair: its outputs and hold pass, the
+register comparison with the RTL passes, and 16 endpoints inside miss setup
+by at most 14.4 ps. The top now gives the partitions' clock pins a tree of
+their own and delays its own tree to the partitions' registers with a chain
+at the port; a trial on the forward unit's base views reached the tree build
+at -6.4 ps of setup, but its hold repair stopped at -100.5 ps at a result
+register's scan input. No top run on the current forward unit views and no
+top sign-off was made in R19; R17 (base views, -21.3 ps setup, -63.9 ps
+hold) remains the last finished top. No level but the engine is signed
 off; `signoff/pending` lists every open check. RTL is frozen (see below).
 Layout figures come from the runs named (runs/index.rst), function figures
 from the CI run named in the table.
@@ -41,11 +38,11 @@ from the CI run named in the table.
 | mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commits f632be4 and eccb5a7 |
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
-| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R18 (R16, R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | -20.2 ps (17 endpoints), -59.1 ps at output ports (44 of 145) | R18 (R16: -17.8 and -56.5) |
-| forward unit hold, sign-off | at least 0 | -1.3 ps (FF, three scan inputs); no miss in shift | R18 (R16: -15.7 ps at scan enable in shift) |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R19, commit ca49960 (R18, R16, R10 the same) |
+| forward unit setup at SS, sign-off | at least 0 | -14.4 ps (16 endpoints, stage 3 rotation multiplier); output ports met | R19, commit b965e85 (R18: -20.2 and -59.1 at outputs) |
+| forward unit hold, sign-off | at least 0 | +3.8 ps | R19, commit b965e85 (R18: -1.3 ps at FF) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
-| forward unit register comparison with the RTL | pass | 459 registers differ on the ECO netlist; the base netlist passes | R18 (ECO), R16 (base) |
+| forward unit register comparison with the RTL | pass | pass on the ECO netlist | R19, commit b965e85 (R14 to R18: 459 registers differed) |
 | top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged | R17 (R13: 8 violations) |
 | top setup and hold at SS, final (sign-off) | at least 0 | setup -21.3 ps (square_selected), hold -63.9 ps (result link; -91.7 ps at FF, -670.6 ps in shift at the read pointer's synchronizer) | R17 (R13: -45.9 and -65.7) |
@@ -89,13 +86,13 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R18 reads the forward unit's ECO views, and its tree build puts the
-  top's register tree hundreds of picoseconds after the partitions' registers
-  and the top's own gated groups (eleven delay buffers ahead of the register
-  tree's root). Its global routing converged, but the repair after it ended
-  at -205.6 ps of setup into the forward unit's pixel inputs and -54.2 ps of
-  hold into the result link, and the routing after the repair did not end
-  in 27 minutes and was stopped. The last finished top (R17, base views) stands in
+- Top. R19 changed the top's clock structure (a tree of the partitions' own,
+  a delay chain at the port, no port register step) and ran it only on the
+  forward unit's base views through the tree build: setup -6.4 ps, hold
+  repair stopped at -100.5 ps at `u_result/result_data[28]/SI` from
+  `scan_in[14]`, cause not yet read. R18 on the ECO views with the old
+  structure ended global routing's repair at -205.6/-54.2 ps. The last
+  finished top (R17, base views) stands in
   `signoff/pending`: setup -21.3 ps into `square_selected`, hold -63.9 ps at
   SS and -91.7 ps at FF into the result link, whose registers hung 113 ps
   from the mean against 47 ps, three pins over the slew limit, 120 ps of
@@ -109,11 +106,10 @@ utilizations give is 554.04 x 369.36 um.
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
   VDD pins need to move to its east edge, fed from the grid beside it.
-- Forward unit (R18): setup -59.1 ps at the spectrum outputs, whose paths run
-  through hold buffers on a stem shared with the corner-turn SRAMs' write
-  data and a scan input, -20.2 ps on the twiddle multipliers' first stage,
-  and hold -1.3 ps at FF. The register comparison fails on the ECO netlist
-  only.
+- Forward unit (R19): setup -14.4 ps on 16 endpoints of FFT stage 3's
+  rotation multiplier (operand register to the first partial products). The
+  ECO's hold-branch step is not in the base flow, whose layout finishes at
+  -45.0 ps.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - Clock insertion of both partitions is 1.6 to 2.9 times the specification's
