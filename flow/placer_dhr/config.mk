@@ -128,9 +128,15 @@ export HOLD_SLACK_MARGIN = 12
 # gates as macro sinks and by default clusters up to four of them within
 # 518 um; each gets a leaf of its own (R12 hung an engine's clock pin 130 um
 # away behind such a leaf, when the partitions were sinks of the same tree).
+# With the H-tree depth left to the builder, one third-level branch drove 18
+# leaf buffers over a 90 um square in the strip's north end, their inputs
+# slewed to 267 ps, and the result registers behind them were clocked 105 ps
+# after the mean. With four fixed levels the same trial met setup after the
+# tree build (-6.4 ps before) and its hold repair started from -150.3 ps
+# against -176.8 ps (R20 trial on the partitions' base views).
 export PARTITION_CLOCK_STEP = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_max_diameter 40
+  -macro_clustering_max_diameter 40 -num_static_layers 4
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
@@ -150,5 +156,5 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/gr
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
   $(TOP_FLOW_DIR)/place_post.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
-  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/../port_clock_eco.tcl
+  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -4,3 +4,21 @@
 # registers spread over 240 ps, which left hold and setup fighting on the
 # same endpoints. Clock nets keep to M5 to M7.
 set_routing_layers -clock M5-M7
+
+# LAYER ADJUSTMENT
+# With the platform's 25% the first round left 83 overflows, 73 of them on M6,
+# all at the west end of the receive slice's region in the horizontal channel
+# between the west engines, where the slice, the parser and their hold
+# buffers fill the channel (R20). The router itself proposed 22%.
+set_global_routing_layer_adjustment M2-M7 0.22
+
+# HOLD PASS AFTER THE JOINT REPAIR
+# The joint setup and hold repair stops after 3,000 hold iterations while its
+# worst endpoint, a chain head fed from a scan input, stays unrepaired. A
+# second pass for hold alone, started from where the first one stopped, did
+# the most of the rest after the tree build (R20).
+rename repair_timing_helper joint_repair_timing_helper
+proc repair_timing_helper {args} {
+  joint_repair_timing_helper {*}$args
+  joint_repair_timing_helper -hold
+}
