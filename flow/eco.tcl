@@ -22,6 +22,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+source [file join [file dirname [info script]] gate_clock_advance.tcl]
 
 # REROUTE GLOBALLY
 # Repair reads global-route parasitics, as the flow's own repair after global
