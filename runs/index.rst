@@ -262,6 +262,24 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - not routed
      - not routed
      - not recorded
+   * - R20
+     - placer_dhr
+     - GDS, whole sign-off run (forward unit's R19 ECO views)
+     - -63.9
+     - -993.8
+     - -200.4 (shift, SS; func hold met)
+     - 0
+     - 0
+     - 3,885
+   * - R20
+     - forward_unit
+     - ECO with the clock gate step, GDS, whole sign-off run
+     - -2.1
+     - not read
+     - +3.7
+     - 0
+     - 0
+     - 8,638
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -12,22 +12,20 @@ a PHY black box.
 
 ![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
-**Status: not signed off.** R19 (commits ca49960 to b965e85) rebuilt both
-partitions from an empty build folder. The plane engine gives SIGNOFF PASS
-with R10's figures. The forward unit's ECO now takes hold buffers off
-register stems that also lead to logic and gives SRAM and scan loads
-branches of their own before its hold repair: its outputs and hold pass, the
-register comparison with the RTL passes, and 16 endpoints inside miss setup
-by at most 14.4 ps. The top now gives the partitions' clock pins a tree of
-their own and delays its own tree to the partitions' registers with a chain
-at the port; a trial on the forward unit's base views reached the tree build
-at -6.4 ps of setup, but its hold repair stopped at -100.5 ps at a result
-register's scan input. No top run on the current forward unit views and no
-top sign-off was made in R19; R17 (base views, -21.3 ps setup, -63.9 ps
-hold) remains the last finished top. No level but the engine is signed
-off; `signoff/pending` lists every open check. RTL is frozen (see below).
-Layout figures come from the runs named (runs/index.rst), function figures
-from the CI run named in the table.
+**Status: not signed off.** R20 (commits 6d6cf02 and later) carried the top
+through routing and a whole sign-off run on the partitions of R19, for the
+first time since R17. Every mission-mode hold check of the top now passes,
+as do LVS, DRC, the crossings, the register comparison and the result link
+registers' distance from the mean clock arrival. The top misses setup by
+63.9 ps in the pixel handshake with the forward unit, whose unpacker the
+placer put far from the forward unit's pixel pins, and hold in shift by
+200.4 ps at SS at the head of the word-clock chain. The forward unit's ECO
+now moves clock gates that launch failing paths up their delay chains and
+misses setup by 2.1 ps on four endpoints (R19: 14.4 ps on 16). The plane
+engine gives SIGNOFF PASS with R10's figures (R19). No level but the engine
+is signed off; `signoff/pending` lists every open check. RTL is frozen (see
+below). Layout figures come from the runs named (runs/index.rst), function
+figures from the CI run named in the table.
 
 ## Targets and measured results
 
@@ -39,23 +37,23 @@ from the CI run named in the table.
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R19, commit ca49960 (R18, R16, R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | -14.4 ps (16 endpoints, stage 3 rotation multiplier); output ports met | R19, commit b965e85 (R18: -20.2 and -59.1 at outputs) |
-| forward unit hold, sign-off | at least 0 | +3.8 ps | R19, commit b965e85 (R18: -1.3 ps at FF) |
+| forward unit setup at SS, sign-off | at least 0 | -2.1 ps (4 endpoints, stage 2 rotation multiplier); output ports met | R20, clock gate step in the ECO (R19: -14.4 ps, 16 endpoints) |
+| forward unit hold, sign-off | at least 0 | +3.7 ps | R20 (R19: +3.8 ps; R18: -1.3 ps at FF) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
 | forward unit register comparison with the RTL | pass | pass on the ECO netlist | R19, commit b965e85 (R14 to R18: 459 registers differed) |
 | top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged | R17 (R13: 8 violations) |
-| top setup and hold at SS, final (sign-off) | at least 0 | setup -21.3 ps (square_selected), hold -63.9 ps (result link; -91.7 ps at FF, -670.6 ps in shift at the read pointer's synchronizer) | R17 (R13: -45.9 and -65.7) |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R17 netlists |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 109.9 ps at SS, 102.2 ps at FF | R17 |
-| top setup and hold at SS, global routing | at least 0, no overflow | overflow 0; after repair setup -205.6 ps (forward unit's pixel inputs), hold -54.2 ps with the 12 ps margin (result link) | R18 (R17, base views: -12.9 and -68.0; R16: did not converge) |
-| top register clock latency at SS | balanced with the partitions' registers | top registers 663.7 to 967.6 ps, partitions' registers 594.8 to 952.0 ps | R17, flat timing |
-| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R18 (R16 the same) |
-| top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY, VSS 2.67% in the strip; VDDA passes | R17 |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.63%, VSS 3.04%, VDDA 0.31%; summed VDD 1.83%, VSS 1.70%; 301 instances of the power list missing, so the run fails | R17 |
+| top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, DRC and LVS pass at sign-off | R20, commit 6d6cf02 (R17 the same) |
+| top setup and hold, final (sign-off) | at least 0 | setup -63.9 ps at SS (pixel handshake, 53 endpoints); mission hold met at SS, TT and FF; shift hold -200.4 ps at SS at scan_in[15] | R20, commit 6d6cf02 (R17: -21.3 ps setup, -63.9 ps hold at SS, -91.7 ps at FF) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R20 netlists (R17 the same) |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 52.4 ps at SS, 49.9 ps at FF; setup -119.2 ps into the forward unit's pixel input | R20 (R17: spread 109.9 and 102.2 ps) |
+| top setup and hold at SS, global routing | at least 0, no overflow | overflow 0 (22% layer adjustment); after repair setup -16.7 ps (forward unit's pixel input), hold met at the 12 ps margin | R20, commit 6d6cf02 (R18: -205.6 and -54.2 ps) |
+| top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
+| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R20 (R16, R18 the same) |
+| top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY; VSS and VDDA pass | R20 (R17: VSS 2.67%) |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.20%, VSS 1.53%, VDDA 0.31%; summed VDD 1.83%, VSS 1.70%; 298 instances of the power list missing, so the run fails | R20 (R17: VSS 3.04%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
-| partition clock insertion at SS | under 200 ps | engine 316 to 448 ps, forward 327 to 573 ps | R10 |
-| SLVT share of cells | at most 28% | engine 19.2%, forward 22.7% | R10 |
+| partition clock insertion at SS | under 200 ps | engine 412 ps, forward 548 ps (own insertion, flat timing) | R20 (R10: 316 to 448 and 327 to 573 ps, layout check) |
+| SLVT share of cells | at most 28% | engine 19.2%, forward 22.7%, top 18.0% | R10, top R20 |
 | engine utilization, start | 52% | 51.9% (52.8% final) | R10 |
 | forward unit utilization, start | 50% | 49.9% (51.3% final) | R10 |
 | IR drop in a partition (sign-off, ideal supply at the M6 pins) | 1% | passes at both partitions | R10 |
@@ -86,37 +84,37 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R19 changed the top's clock structure (a tree of the partitions' own,
-  a delay chain at the port, no port register step) and ran it only on the
-  forward unit's base views through the tree build: setup -6.4 ps, hold
-  repair stopped at -100.5 ps at `u_result/result_data[28]/SI` from
-  `scan_in[14]`, cause not yet read. R18 on the ECO views with the old
-  structure ended global routing's repair at -205.6/-54.2 ps. The last
-  finished top (R17, base views) stands in
-  `signoff/pending`: setup -21.3 ps into `square_selected`, hold -63.9 ps at
-  SS and -91.7 ps at FF into the result link, whose registers hung 113 ps
-  from the mean against 47 ps, three pins over the slew limit, 120 ps of
-  clock slew at TT on the spectrum write registers, the station and engine
-  spread of 109.9 ps against 30 ps, and VSS drops of 2.67% (sign-off) and
-  3.04% (own script) at a strip clock buffer. R17's shift hold miss at the
-  read pointer's synchronizer (-670.6 ps) is a D pin that shift never loads;
-  the shift mode now cuts it, with a proof on the final netlist, and the
-  capture cycle's crossing paths are timed in no mode (DR-14).
+- Top (R20, on the forward unit's R19 ECO views). Setup misses by 63.9 ps
+  at SS on 53 endpoints of the pixel handshake: the unpacker settled with
+  the parser in the channel between the west engines and in the strip, so
+  `pixel_ready` runs about 500 ps of wire from the forward unit's south edge
+  and back; flat timing shows -119.2 ps in the other direction. A region for the
+  unpacker under the forward unit's pixel input moved the miss to the
+  unpacker's same-cycle outputs to the frame tracker (-310.6 ps after the
+  tree build, trial), so the fix is a register on those outputs in the RTL,
+  not yet made. Shift hold misses by 200.4 ps at SS at
+  `scan_in[15]`, the head of the word-clock chain, clocked in shift behind
+  seven delay buffers of the tree build ahead of the test clock mux; the
+  flow repairs hold in mission mode only. Two pins exceed the 320 ps slew
+  limit, 34 clock pins of the spectrum write registers exceed 60 ps of clock
+  slew at TT, and the station and engine spread is 52.4 ps against 30 ps.
+  The top's hold repair placed 6,226 hold buffers.
 - VDD reaches the PHY's pins through core M8 straps over the PHY's east band,
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
   VDD pins need to move to its east edge, fed from the grid beside it.
-- Forward unit (R19): setup -14.4 ps on 16 endpoints of FFT stage 3's
-  rotation multiplier (operand register to the first partial products). The
-  ECO's hold-branch step is not in the base flow, whose layout finishes at
-  -45.0 ps.
+- Forward unit (R20): setup -2.1 ps on 4 endpoints of FFT stage 2's
+  rotation multiplier, after the ECO's clock gate step. The base flow's
+  layout finishes at -45.0 ps.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
-- Clock insertion of both partitions is 1.6 to 2.9 times the specification's
+- The partitions' own clock insertion at SS is 412 ps (engine) and 548 ps
+  (forward unit) in R20's flat timing, 2.1 and 2.7 times the specification's
   200 ps. The tree builder's delay buffers balance the ungated register tree
   against the gated FFT and datapath trees.
-- The project's exact-current IR run of the top fails as a whole: 301
-  instances of the sign-off power list are not found in the database.
+- The project's exact-current IR run of the top fails as a whole: 298
+  instances of the sign-off power list are not found in the database,
+  although every drop passes (R20).
 - The forward unit's surviving mutants 20, 29, 90, 91, 105, 108 and the
   engine's 2, 6, 95, 98, 109 change outputs that the top never uses, by the
   arguments in doc/verification.rst. Mutant 29 rests on bounds and numerical
