@@ -68,6 +68,29 @@ unset_case_analysis [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -13 $scan_inputs
 repair_timing -hold -setup_margin 10 -hold_margin 16 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SETUP AFTER HOLD
+# The hold buffers and the legalization after them cost the setup repair
+# 13 ps (R20: -7.5 to -20.5 ps at global routing). The hold buffers are
+# legalized and routed first, a setup pass that keeps every buffer follows,
+# and hold is repaired once more for what that pass undid. Both run with
+# scan_en free, as the hold repair above does, so the setup pass also works on
+# SE paths that mission mode does not time.
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -hold -setup_margin 10 -hold_margin 16 -verbose
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
