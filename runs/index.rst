@@ -273,13 +273,22 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 3,885
    * - R20
      - forward_unit
-     - ECO with the clock gate step, GDS, whole sign-off run
+     - ECO with the clock gate step (variant eco2), GDS, whole sign-off run
      - -2.1
      - not read
      - +3.7
      - 0
      - 0
      - 8,638
+   * - R20
+     - forward_unit
+     - ECO with the clock gate step and a setup pass after hold, GDS, whole sign-off run (register comparison fails)
+     - +3.1
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,657
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -6,7 +6,8 @@ plane engine's final views and the forward unit's ECO views of R19, from
 synthesis to GDS and a whole sign-off run, with the flow of commit 6d6cf02
 (whose last edits, to comments only, were made while the run went on). The forward
 unit's ECO ran again on R19's base layout at four threads, as a variant of
-its own (``eco2``), with the clock gate step below. The plane engine was not
+its own (``eco2``), with the clock gate step below, and then once more
+(``eco3``) with a setup pass after the hold repair as well. The plane engine was not
 run again.
 
 Top
@@ -139,28 +140,57 @@ Sign-off of that variant::
    fail setup/func/SS -2.1 ps, stage 2 twiddle_imag[8] to its multiplier's high[1][22]; 4 of 15,606 endpoints
    setup_slack_ns=-0.00214 hold_slack_ns=0.003696 cell_area_um2=8637.5 power_mw=50.969
 
+Stage 2's gate was not moved: on the base database its registers launched
+no failing path, and the misses in stage 2 appeared only after the ECO's
+repair.
+
+The hold repair still cost the setup repair 13 ps (-7.5 to -20.5 ps at
+global routing). The ECO now legalizes and routes the hold buffers, runs a
+setup pass that keeps every buffer, and repairs hold once more (15 more
+buffers); at global routing mission setup then stood at -2.7 ps and hold at
++16.0 ps. This is the ECO as committed, and its result stands as the
+forward unit's ECO variant. Sign-off::
+
+   SIGNOFF FAIL forward_unit (not signed off): 26 passed; failed: rtl
+   fail registers: 459 of 5617 registers' next states differ from the RTL (FFT stage 0's delay lines)
+   setup_slack_ns=0.003089 hold_slack_ns=0.002896 cell_area_um2=8657 power_mw=50.991
+
+Setup, hold, outputs, slew, clocks, IR, DRC, LVS, equivalence with the
+synthesized netlist, the gate-level bench and the mutants all pass. The
+register comparison fails exactly as in R14 to R18 (1,692 RTL and 1,683
+netlist registers of stage 0's delay lines without a partner), although the
+variant without the setup pass passed it; what in the setup pass brings the
+failure back was not found. The first run of this sign-off also failed on
+the stale pending row ``forward_unit:slack``, which was removed, and was
+stopped and started again.
+
 .. list-table::
    :header-rows: 1
 
    * - forward unit ECO, sign-off
      - R19
-     - R20
+     - R20, gate step
+     - R20, gate step and setup after hold
    * - setup at SS
      - -14.4 ps (16 endpoints)
      - -2.1 ps (4)
+     - +3.1 ps
    * - hold
      - +3.8 ps
      - +3.7 ps
+     - +2.9 ps
+   * - register comparison
+     - pass
+     - pass
+     - fail (459 registers)
    * - standard-cell area
      - 8,653.6 um2
      - 8,637.5 um2
-   * - workload power
-     - 51.04 mW
-     - 50.97 mW
+     - 8,657.0 um2
 
-Stage 2's gate was not moved: on the base database its registers launched
-no failing path, and the misses in stage 2 appeared only after the ECO's
-repair. The top above read R19's ECO views, not these.
+.. image:: images/r20_forward_unit_eco.png
+
+The top above read R19's ECO views, not these.
 
 Not run
 -------

@@ -21,9 +21,11 @@ registers' distance from the mean clock arrival. The top misses setup by
 placer put far from the forward unit's pixel pins, and hold in shift by
 200.4 ps at SS at the head of the word-clock chain. The forward unit's ECO
 now moves clock gates that launch failing paths up their delay chains and
-misses setup by 2.1 ps on four endpoints (R19: 14.4 ps on 16). The plane
-engine gives SIGNOFF PASS with R10's figures (R19). No level but the engine
-is signed off; `signoff/pending` lists every open check. RTL is frozen (see
+repairs setup once more after its hold repair: its sign-off meets setup
+(+3.1 ps) and hold (+2.9 ps) and passes every check but the register
+comparison with the RTL, which fails on FFT stage 0's delay lines as in R14
+to R18. The plane engine gives SIGNOFF PASS with R10's figures (R19). No
+level but the engine is signed off; `signoff/pending` lists every open check. RTL is frozen (see
 below). Layout figures come from the runs named (runs/index.rst), function
 figures from the CI run named in the table.
 
@@ -37,10 +39,10 @@ figures from the CI run named in the table.
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R19, commit ca49960 (R18, R16, R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | -2.1 ps (4 endpoints, stage 2 rotation multiplier); output ports met | R20, clock gate step in the ECO (R19: -14.4 ps, 16 endpoints) |
-| forward unit hold, sign-off | at least 0 | +3.7 ps | R20 (R19: +3.8 ps; R18: -1.3 ps at FF) |
+| forward unit setup at SS, sign-off | at least 0 | +3.1 ps | R20, commit da60b2b (R20 without the setup pass after hold: -2.1 ps; R19: -14.4 ps) |
+| forward unit hold, sign-off | at least 0 | +2.9 ps | R20 (R19: +3.8 ps; R18: -1.3 ps at FF) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
-| forward unit register comparison with the RTL | pass | pass on the ECO netlist | R19, commit b965e85 (R14 to R18: 459 registers differed) |
+| forward unit register comparison with the RTL | pass | fails: 459 registers (stage 0 delay lines) | R20 (R19 and R20 without the setup pass after hold: pass; R14 to R18: 459) |
 | top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, DRC and LVS pass at sign-off | R20, commit 6d6cf02 (R17 the same) |
 | top setup and hold, final (sign-off) | at least 0 | setup -63.9 ps at SS (pixel handshake, 53 endpoints); mission hold met at SS, TT and FF; shift hold -200.4 ps at SS at scan_in[15] | R20, commit 6d6cf02 (R17: -21.3 ps setup, -63.9 ps hold at SS, -91.7 ps at FF) |
@@ -103,9 +105,12 @@ utilizations give is 554.04 x 369.36 um.
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
   VDD pins need to move to its east edge, fed from the grid beside it.
-- Forward unit (R20): setup -2.1 ps on 4 endpoints of FFT stage 2's
-  rotation multiplier, after the ECO's clock gate step. The base flow's
-  layout finishes at -45.0 ps.
+- Forward unit (R20): setup and hold met, but the register comparison with
+  the RTL fails on 459 registers behind FFT stage 0's delay lines, whose
+  registers find no partner, as in R14 to R18. It passed on the variant
+  without the setup pass after hold (-2.1 ps of setup); the cause is not
+  known. The base flow's layout finishes at -45.0 ps. The top has not been
+  run on these views.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is 412 ps (engine) and 548 ps
