@@ -8,7 +8,9 @@ include flow/flow.mk
 include flow/placer_dhr/top.mk
 
 .PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
-	scan scan-negative ir flat-timing shift-proof shift-proof-negative check-final
+	scan scan-negative ir flat-timing shift-proof shift-proof-negative check-final \
+	signoff-plane_engine signoff-forward_unit signoff-placer_dhr \
+	signoff-run-plane_engine signoff-run-forward_unit signoff-run-placer_dhr
 
 all: model-test cases-check design-check bench
 
@@ -26,22 +28,43 @@ design-check:
 	python3 scripts/design_json.py --check
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the partitions first, then the command at
-# each level and the project's own scripts. Run with -k to see every miss.
-signoff: signoff-placer_dhr scan ir flat-timing shift-proof shift-proof-negative check-final check-final-negative
+# Every level from its RTL to GDS, then the command at each level and the
+# project's own scripts. The partitions are built side by side and the top on
+# their views. Each step goes on after a failure, so that one run lists every
+# miss, and the target fails if any step failed.
+SIGNOFF_SCRIPTS = scan scan-negative ir flat-timing shift-proof shift-proof-negative \
+	check-final check-final-negative xcheck
+
+signoff:
+	status=0; \
+	$(MAKE) -k -j2 views-plane_engine eco-forward_unit || status=1; \
+	$(MAKE) -k -j3 signoff-run-plane_engine signoff-run-forward_unit views-placer_dhr || status=1; \
+	$(MAKE) -k signoff-run-placer_dhr || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 
 signoff-plane_engine: views-plane_engine
-	signoff run signoff/plane_engine.toml -j 4 --record --out $(SIGNOFF_OUT)/plane_engine
+	$(MAKE) signoff-run-plane_engine
 
 # The forward unit stands as its ECO variant.
 signoff-forward_unit: eco-forward_unit
-	signoff run signoff/forward_unit.toml -D variant=eco -j 4 --record --out $(SIGNOFF_OUT)/forward_unit
+	$(MAKE) signoff-run-forward_unit
 
 # The top reads the forward unit's ECO views, which its ECO target writes.
 signoff-placer_dhr: signoff-plane_engine signoff-forward_unit views-placer_dhr
+	$(MAKE) signoff-run-placer_dhr
+
+# The command alone, on the databases that stand.
+signoff-run-plane_engine:
+	signoff run signoff/plane_engine.toml -j 4 --record --out $(SIGNOFF_OUT)/plane_engine
+
+signoff-run-forward_unit:
+	signoff run signoff/forward_unit.toml -D variant=eco -j 4 --record --out $(SIGNOFF_OUT)/forward_unit
+
+signoff-run-placer_dhr:
 	signoff run signoff/placer_dhr.toml -j 8 --record --out $(SIGNOFF_OUT)/placer_dhr
 
-check-final: views-plane_engine eco-forward_unit final-placer_dhr
+check-final:
 	python3 scripts/check_floorplan.py plane_engine --stage final --build-root $(BUILD_ROOT)
 	python3 scripts/check_floorplan.py forward_unit --stage final --build-root $(BUILD_ROOT) \
 		--odb $(ORFS_RESULTS)/forward_unit/$(VARIANT_forward_unit)/6_final.odb
