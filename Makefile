@@ -30,15 +30,24 @@ design-check:
 # SIGN-OFF
 # Every level from its RTL to GDS, then the command at each level and the
 # project's own scripts. The partitions are built side by side and the top on
-# their views. Each step goes on after a failure, so that one run lists every
-# miss, and the target fails if any step failed.
+# their views, each by a make of its own: the flow's makefile does not run in
+# parallel (with -j it asks for a stage's SDC before writing it). Each step
+# goes on after a failure, so that one run lists every miss, and the target
+# fails if any step failed.
 SIGNOFF_SCRIPTS = scan scan-negative ir flat-timing shift-proof shift-proof-negative \
 	check-final check-final-negative xcheck
 
 signoff:
 	status=0; \
-	$(MAKE) -k -j2 views-plane_engine eco-forward_unit || status=1; \
-	$(MAKE) -k -j3 signoff-run-plane_engine signoff-run-forward_unit views-placer_dhr || status=1; \
+	$(MAKE) -k views-plane_engine & engine=$$!; \
+	$(MAKE) -k eco-forward_unit & forward=$$!; \
+	wait $$engine || status=1; \
+	wait $$forward || status=1; \
+	$(MAKE) -k signoff-run-plane_engine & engine=$$!; \
+	$(MAKE) -k signoff-run-forward_unit & forward=$$!; \
+	$(MAKE) -k views-placer_dhr || status=1; \
+	wait $$engine || status=1; \
+	wait $$forward || status=1; \
 	$(MAKE) -k signoff-run-placer_dhr || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status

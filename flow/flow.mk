@@ -13,7 +13,7 @@ ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/$(1)/base
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/orfs \
 	BUILD_ROOT=$(FLOW_BUILD) \

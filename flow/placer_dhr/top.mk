@@ -17,7 +17,7 @@ TOP_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/placer_dhr/base
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_REPO)/flow/placer_dhr/config.mk \
 	WORK_HOME=$(TOP_BUILD)/orfs \
 	BUILD_ROOT=$(TOP_BUILD) \
