@@ -83,24 +83,27 @@ set_false_path -hold -from [get_ports {core_rst_n link_rst_n}] -to $reset_syncs
 # its view gives them no check, so no timed path ends at them.
 
 # SHIFT-ONLY EXCEPTION
-# With scan enable high every scan flop takes its scan input, so the read
-# pointer's synchronizer takes nothing at its D pins in shift. The core-side
-# read pointer reaches them up to 670.6 ps before the test clock arrives
-# through the test clock mux and the word tree (R17), a hold check of a
-# capture that shift never makes. scripts/shift_exception_proof.py proves on
-# the final netlist that each of these flops is a scan flop whose SE pin
-# follows scan_en through buffers, or an even number of inverters, alone, and
-# that the cell's next state does not depend on D while SE is high.
-set read_pointer_sync [registers_named {^u_receive_fifo[./]u_read_pointer_sync[./]stage_first}]
-set read_pointer_sync_d {}
-foreach cell $read_pointer_sync {
+# With scan enable high every scan flop takes its scan input, so the FIFO
+# pointers' synchronizers take nothing at their D pins in shift. The
+# core-side read pointer reached the read pointer's synchronizer up to
+# 670.6 ps before the test clock arrived through the test clock mux and the
+# word tree (R17). With the test clock advanced to the mean arrival, the
+# word-side write pointer reached the write pointer's synchronizer up to
+# 69.9 ps early (R21 trial, tree build). Both are hold checks of a capture
+# that shift never makes. scripts/shift_exception_proof.py proves on the
+# final netlist that each of these flops is a scan flop whose SE pin follows
+# scan_en through buffers, or an even number of inverters, alone, and that
+# the cell's next state does not depend on D while SE is high.
+set pointer_syncs [registers_named {^u_receive_fifo[./]u_(read|write)_pointer_sync[./]stage_first}]
+set pointer_sync_d {}
+foreach cell $pointer_syncs {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend read_pointer_sync_d $pin
+      lappend pointer_sync_d $pin
     }
   }
 }
-if {[llength $read_pointer_sync_d] != [llength $read_pointer_sync]} {
-  error "the read pointer's synchronizer has [llength $read_pointer_sync] first-stage flops but [llength $read_pointer_sync_d] D pins"
+if {[llength $pointer_sync_d] != [llength $pointer_syncs]} {
+  error "the pointer synchronizers have [llength $pointer_syncs] first-stage flops but [llength $pointer_sync_d] D pins"
 }
-set_false_path -hold -to $read_pointer_sync_d
+set_false_path -hold -to $pointer_sync_d

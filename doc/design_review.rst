@@ -85,7 +85,7 @@ top's placement and first sign-off (R08, R13).
    * - DR-14
      - In the scan capture cycle the word-clock flops and the core flops run on ``core_clk``, but neither mode times the paths between them: a Gray pointer flop clocked 150 ps early fails hold into its synchronizer.
      - medium
-     - First fix: the ``shift`` mode fixed only ``test_mode`` and left ``scan_en`` free, so that those paths were timed on ``core_clk``; the flow, which times ``func``, did not repair them, and the read pointer missed hold into its synchronizer by 670.6 ps at SS (R17). Now ``shift`` holds ``scan_en`` at 1, as the specification defines it, and cuts the hold check at that synchronizer's first-stage D pins, which take nothing in shift (proved on the final netlist). The capture cycle's paths between the two clocks are timed in no mode; the four first-stage flops capture an unknown value and are masked by the test program.
+     - First fix: the ``shift`` mode fixed only ``test_mode`` and left ``scan_en`` free, so that those paths were timed on ``core_clk``; the flow, which times ``func``, did not repair them, and the read pointer missed hold into its synchronizer by 670.6 ps at SS (R17). Now ``shift`` holds ``scan_en`` at 1, as the specification defines it, and cuts the hold check at that synchronizer's first-stage D pins, which take nothing in shift (proved on the final netlist). With the test clock moved to the mean arrival (R21) the write pointer's synchronizer is cut the same way. The capture cycle's paths between the two clocks are timed in no mode; the first-stage flops capture an unknown value and are masked by the test program.
      - ``make shift-proof``; sign-off timing in ``shift`` at SS and FF; the capture race stays open as stated
    * - DR-15
      - The plan's 17-bit bracket arithmetic overflows on the upper side: seed 65535 plus a half-width of 65535 needs 17 bits unsigned, 18 signed.

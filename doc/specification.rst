@@ -459,13 +459,16 @@ clocked from ``core_clk`` through a ``clock_mux`` wrapper, so every flop is on
 a chain. In ``func`` both are 0. The capture cycle (``test_mode`` = 1,
 ``scan_en`` = 0) is no sign-off mode: its paths inside each clock domain are
 those of ``func``, and the flow repairs hold with ``scan_en`` free. Its paths
-between the word-clock flops and the core flops are timed in no mode. Of
-these, only the core-side read pointer into the word side's synchronizer can
-miss hold, since the word-clock flops are clocked through the test clock mux
-behind the core tree (670.6 ps at SS in R17): the four first-stage flops of
-that synchronizer capture an unknown value in a capture cycle, and the test
-program masks them. In ``shift`` their D pins take nothing, so the hold check
-there is cut, with a proof on the final netlist (``make shift-proof``).
+between the word-clock flops and the core flops are timed in no mode. The
+flow moves the test clock mux's ``core_clk`` input up its tree so that in
+``shift`` the word-clock flops see the clock at the mean arrival of the core
+registers (R21), and the FIFO pointers into either side's synchronizer can
+then miss hold in a capture cycle (the read pointer by 670.6 ps at SS with the
+word-clock flops clocked late in R17, the write pointer by 69.9 ps with them
+at the mean in R21's trial). The first-stage flops of both synchronizers
+capture an unknown value in a capture cycle, and the test program masks
+them. In ``shift`` their D pins take nothing, so the hold check there is cut,
+with a proof on the final netlist (``make shift-proof``).
 
 Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R, with the test
 enable driven by ``scan_en``. The wrapper's enable is forced on while the

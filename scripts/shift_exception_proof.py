@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Proof of the shift-only hold exception on a final gate-level netlist.
 
-Shift mode cuts the hold check at the D pins of the read pointer
-synchronizer's first-stage flops. The cut is sound only if scan enable makes
+Shift mode cuts the hold check at the D pins of the FIFO pointer
+synchronizers' first-stage flops. The cut is sound only if scan enable makes
 those flops ignore D. On the netlist this script proves that:
   1. the instance pattern matches at least one instance, and each is an ASAP7
      scan flop (SDFH or SDFL: pins D, SI, SE, CLK, QN);
@@ -25,7 +25,7 @@ from pathlib import Path
 
 from netlist_reader import NetlistError, check_statements, parse_netlist
 
-DEFAULT_PATTERN = r"^u_receive_fifo[./]u_read_pointer_sync[./]stage_first"
+DEFAULT_PATTERN = r"^u_receive_fifo[./]u_(read|write)_pointer_sync[./]stage_first"
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP_PINS = {"D": "input", "SI": "input", "SE": "input", "CLK": "input", "QN": "output"}

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] .. cts_post.tcl]
 rename repair_timing_helper {}
 rename flow_repair_timing_helper repair_timing_helper
 source [file join [file dirname [info script]] clock_align.tcl]
+source [file join [file dirname [info script]] test_clock_advance.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

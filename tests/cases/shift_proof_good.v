@@ -1,8 +1,9 @@
 // Test netlist for the shift exception proof: it must pass. Scan enable
 // reaches the read pointer synchronizer's first stage through a buffer and two
-// inverters, and through a wire join; the write pointer synchronizer's flop,
-// whose SE follows an AND gate, is outside the pattern. The partition instance
-// is an undefined module, as in the final netlist.
+// inverters, and through a wire join, and the write pointer synchronizer's
+// first stage through the buffer; the lock status synchronizer's flop, whose
+// SE follows an AND gate, is outside the pattern. The partition instance is an
+// undefined module, as in the final netlist.
 module placer_dhr (clk,
     scan_en,
     test_mode,
@@ -14,7 +15,7 @@ module placer_dhr (clk,
  input test_mode;
  input [1:0] scan_in;
  input [1:0] d;
- output [2:0] q;
+ output [3:0] q;
 
  wire net1;
  wire net2;
@@ -43,6 +44,11 @@ module placer_dhr (clk,
     .B(test_mode),
     .Y(gated_se));
  SDFHx1_ASAP7_75t_R \u_receive_fifo/u_write_pointer_sync/stage_first[0]$_DFF_P_  (.CLK(clk),
+    .D(d[1]),
+    .QN(q[3]),
+    .SE(net1),
+    .SI(q[1]));
+ SDFHx1_ASAP7_75t_R \u_locked_sync/stage_first$_DFF_P_  (.CLK(clk),
     .D(d[0]),
     .QN(q[2]),
     .SE(gated_se),
