@@ -29,24 +29,23 @@ design-check:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then the command at each level and the
-# project's own scripts. The partitions are built side by side and the top on
-# their views, each by a make of its own: the flow's makefile does not run in
-# parallel (with -j it asks for a stage's SDC before writing it). Each step
-# goes on after a failure, so that one run lists every miss, and the target
-# fails if any step failed.
+# project's own scripts. The partitions are built side by side, each by a
+# make of its own, since the flow's makefile does not run in parallel (with -j
+# it asks for a stage's SDC before writing it). The engine's sign-off follows
+# its flow while the forward unit's ECO runs, and the top is built on both
+# partitions' views beside the forward unit's sign-off. Each step goes on
+# after a failure, so that one run lists every miss, and the target fails if
+# any step failed.
 SIGNOFF_SCRIPTS = scan scan-negative ir flat-timing shift-proof shift-proof-negative \
 	check-final check-final-negative xcheck
 
 signoff:
 	status=0; \
-	$(MAKE) -k views-plane_engine & engine=$$!; \
-	$(MAKE) -k eco-forward_unit & forward=$$!; \
+	( $(MAKE) -k views-plane_engine; flow=$$?; $(MAKE) -k signoff-run-plane_engine || flow=1; exit $$flow ) & engine=$$!; \
+	$(MAKE) -k eco-forward_unit || status=1; \
 	wait $$engine || status=1; \
-	wait $$forward || status=1; \
-	$(MAKE) -k signoff-run-plane_engine & engine=$$!; \
 	$(MAKE) -k signoff-run-forward_unit & forward=$$!; \
 	$(MAKE) -k views-placer_dhr || status=1; \
-	wait $$engine || status=1; \
 	wait $$forward || status=1; \
 	$(MAKE) -k signoff-run-placer_dhr || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
@@ -149,7 +148,7 @@ flat-timing:
 	python3 scripts/flat_timing.py --results $(ORFS_RESULTS) --variant forward_unit=$(VARIANT_forward_unit) --out $(BUILD_ROOT)/flat_timing
 
 # SHIFT EXCEPTION PROOF
-# The hold check that shift mode cuts at the read pointer synchronizer's D
+# The hold check that shift mode cuts at the FIFO pointer synchronizers' D
 # pins stands only if scan_en reaches their SE pins through buffers (or an
 # even number of inverters) alone and the flops' next state ignores D with SE
 # high; proved on the final netlist.
