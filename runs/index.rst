@@ -289,6 +289,33 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 8,657
+   * - R21
+     - all levels
+     - ``make signoff`` from a clean clone (commit 19a041d): stopped at both partitions' floorplans
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R21
+     - placer_dhr
+     - trial: link logic by the forward unit's pixel pins, tree build (stage report); not kept
+     - -306.9
+     - -25,291.4
+     - -46.9
+     - stopped
+     - not run
+     - 
+   * - R21
+     - placer_dhr
+     - trial: test clock advance on R20's placement, forward unit's R20 ECO views, global routing (stage report)
+     - -94.4
+     - -2,155.0
+     - +20.2
+     - 0
+     - not run
+     - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -1,0 +1,143 @@
+R21: make signoff from a clean clone, test clock advance, link logic trial
+==========================================================================
+
+Three things ran side by side: the first whole ``make signoff`` from a clean
+clone, a top trial with the link logic placed by the forward unit's pixel
+pins, and a top trial of the test clock step below on R20's placement. The
+trials ran at seven threads in build folders of their own, on the plane
+engine's final views of R19 and the forward unit's ECO views of R20.
+
+make signoff
+------------
+
+The first run (commit 19a041d) stopped within minutes at both partitions'
+floorplans::
+
+   make[2]: *** No rule to make target '.../plane_engine/base/2_1_floorplan.sdc',
+            needed by '.../plane_engine/base/2_floorplan.sdc'.
+
+The target ran the two partitions as one ``make -j2``, and the job server
+reached the flow's own makefile, which then asked for the floorplan's SDC
+before the step that writes it had run. The target now starts the
+partitions as two makes side by side, calls the flow with ``-j1`` at every
+level, and runs each step after a failure so that one run lists every miss
+(commit 7ec8a46). The second run of that commit is reported under
+`Whole run`_ below.
+
+Test clock advance
+------------------
+
+R20's shift hold miss at ``scan_in[15]`` (-200.4 ps at SS) came from the test
+clock mux. In func its ``core_clk`` input is cut by case analysis, but the
+tree builder still balanced the word-clock flops behind it as ``core_clk``
+sinks, against an insertion that it aimed at before the top's delay chain
+existed, and put 20 delay buffers of 33 ps ahead of the mux. In shift the
+word-clock flops were clocked 690 ps after the mean of the top's registers.
+After the clock is aligned, the top's tree step now moves the mux's input up
+that chain one buffer at a time, measuring in shift (``test_mode`` at 1 for
+the measurement only), until the word-clock flops see ``core_clk`` within half
+a buffer of the mean (``flow/placer_dhr/test_clock_advance.tcl``)::
+
+   FLW-0993 In shift the 96 word-clock flops see core_clk +617.7 ps from the top's mean.
+   FLW-0994 Test clock advanced by 19 delay buffers; in shift the word-clock flops
+            now see core_clk +25.6 ps from the top's mean.
+
+On R20's placement the tree step's mission figures are R20's own (setup
++1.1 ps after the joint repair, hold -81.3 ps and -27.9 ps after the hold
+pass; stage report -131.3 ps against R20's -130.7 ps), since the mux input is
+cut in func. In shift, with placement parasitics after the tree build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold in shift at SS
+     - R20, sign-off
+     - R21, after the tree build
+   * - ``scan_in[15]`` to the word-clock chain's head
+     - -200.4 ps
+     - +381.8 ps
+   * - ``scan_out[15]`` from its tail
+     - +1,170.6 ps
+     - +612.7 ps
+
+With the word-clock flops at the mean, the write pointer into the core side's
+synchronizer missed hold in shift by up to 69.9 ps in the link logic trial's
+tree build, where it had been late by 690 ps before. That check is of a
+capture that shift never makes, as at the read pointer's synchronizer (R17):
+with scan enable high the flops take their scan inputs. The shift
+constraints now cut the hold check at the D pins of both pointer
+synchronizers, and ``make shift-proof`` proves the cut for both on the final
+netlist. Its good test netlist now carries a write pointer flop inside the
+pattern and the lock synchronizer's flop, behind an AND gate, outside it; it
+passes with 3 flops, and the bad netlist still fails on its 2 flops. On R20's
+final netlist the proof passes with 8 flops.
+
+Global routing on this trial's tree is given under `Trial at global routing`_.
+
+Link logic by the forward unit (trial, not kept)
+------------------------------------------------
+
+R20's setup miss (-63.9 ps, ``u_forward/pixel_ready`` to the unpacker's pixel
+registers) and flat timing's -119.2 ps into the forward unit's pixel input
+both came from the unpacker sitting 240 um from the forward unit's pixel
+pins. The unpacker's pixel registers, the frame tracker and the link counters
+all take ``pixel_ready`` in the same cycle, and the parser and the slice feed
+the unpacker in the same cycle. The trial fenced the slice, the parser, the
+unpacker, the tracker and the counters (3,201 instances) in one region of
+88 x 45 um between the receive logic and the forward unit's south edge, with
+a 10 um strip kept free along that edge.
+
+Worst setup into each group after the tree build, with placement
+parasitics::
+
+   unpacker pixel registers   +506.2 ps  (R20 sign-off: -63.9 ps)
+   forward unit pixel inputs  +310.5 ps  (R20 flat timing: -119.2 ps)
+   tracker half states         -10.1 ps
+   first run: station to u_plane1 -337.5 ps, register file to the search -270.5 ps
+   second run (register file and station held at the strip's west margin):
+              station to u_plane1 -110.0 ps, search depth to u_plane0 -99.8 ps,
+              result_ready into the result registers -320.3 ps
+
+The handshake closes with room to spare once the link logic sits by the
+pixel pins. The rest of the top did not follow. The placer drew the register
+file and the table station towards the parser, and, with them held at the
+strip, still drew the controller and the result link to the strip's south end
+(picture below), 250 um from the result pins, where ``result_ready`` missed by
+320 ps and global routing's repair stood at -513.5 ps on 533 endpoints before
+it was stopped. A region for the result link under its pins failed twice:
+once on one cell that a region edge off the site grid left outside
+(``DPL-0033``), and once on the partitions' clock root buffer, which the
+detailed placer would not put inside a region of which it is no member
+(``DPL-0036``), so regions act as fences for every other cell. The trial was
+stopped there and its regions were not kept; the next attempt needs the
+controller and the result link held at the strip's north end without
+covering the clock root's site.
+
+.. image:: images/r21_link_region_cts.png
+
+Trial at global routing
+-----------------------
+
+The same placement was carried through global routing at eleven threads,
+once with the step and once without it (``make`` of the flow with the tree
+step's hook minus the step), both on the forward unit's R20 ECO views, which
+R20's top had not yet read. The tree build's repair gave the same figures in
+both runs. Global routing and its repair::
+
+   with the step     overflow 0; setup -94.3 ps at u_forward/pixel_data[2] (1 endpoint), hold met at 12 ps
+   without the step  overflow 0; setup -147.5 ps at u_forward/pixel_data[2] (1 endpoint), hold met at 12 ps
+   R20 (R19 views)   overflow 0; setup -16.7 ps at u_forward/pixel_data[2] (1 endpoint), hold met at 12 ps
+
+The pixel handshake's one endpoint moves by tens of picoseconds with any
+change to the netlist or the views, so the step neither caused nor cured it.
+The stage report at global routing (its own layer parasitics) reads
+-94.4 ps with the step and -148.0 ps without; with the step it also shows
+``result_ready`` into the result registers at -69.0 ps (TNS -2,155.0 ps)
+against -7.7 ps without (TNS -173.8 ps), through a data path 64 ps longer
+after the repair, which the flow's own repair did not see as failing. In
+shift, with global-route parasitics and the step, ``scan_in[15]`` holds by
++539.7 ps, ``scan_out[15]`` by +709.3 ps, and the worst hold in shift is
++51.5 ps (``station_table_write``'s scan input). Neither trial was routed.
+
+Whole run
+---------

@@ -13,21 +13,24 @@ a PHY black box.
 ![plane engine routed, run R10](runs/images/r10_plane_engine_final.png)
 
 **Status: not signed off.** R20 (commits 6d6cf02 and later) carried the top
-through routing and a whole sign-off run on the partitions of R19, for the
-first time since R17. Every mission-mode hold check of the top now passes,
-as do LVS, DRC, the crossings, the register comparison and the result link
-registers' distance from the mean clock arrival. The top misses setup by
-63.9 ps in the pixel handshake with the forward unit, whose unpacker the
-placer put far from the forward unit's pixel pins, and hold in shift by
-200.4 ps at SS at the head of the word-clock chain. The forward unit's ECO
-now moves clock gates that launch failing paths up their delay chains and
-repairs setup once more after its hold repair: its sign-off meets setup
-(+3.1 ps) and hold (+2.9 ps) and passes every check but the register
-comparison with the RTL, which fails on FFT stage 0's delay lines as in R14
-to R18. The plane engine gives SIGNOFF PASS with R10's figures (R19). No
-level but the engine is signed off; `signoff/pending` lists every open check. RTL is frozen (see
-below). Layout figures come from the runs named (runs/index.rst), function
-figures from the CI run named in the table.
+through routing and a whole sign-off run on the partitions of R19. Every
+mission-mode hold check of the top passes there, as do LVS, DRC, the
+crossings, the register comparison and the result link registers' distance
+from the mean clock arrival. The top misses setup by 63.9 ps in the pixel
+handshake with the forward unit, whose unpacker the placer put far from the
+forward unit's pixel pins, and missed hold in shift by 200.4 ps at SS at the
+head of the word-clock chain. R21 (commit 96bfd69) moves the test clock mux's
+input up the tree so that the word-clock flops see the clock at the mean
+arrival in shift: on R20's placement that hold check now passes by 539.7 ps
+at global routing, with the tree build's mission figures unchanged. A trial
+that put the link logic by the forward unit's pixel pins closed the
+handshake with 506 ps to spare but drew the controller and the result link
+away from the result pins, and was not kept. The forward unit's ECO meets
+setup (+3.1 ps) and hold (+2.9 ps) at sign-off and passes every check but the
+register comparison with the RTL (R20). The plane engine gives SIGNOFF PASS
+(R19). No level but the engine is signed off; `signoff/pending` lists every
+open check. RTL is frozen (see below). Layout figures come from the runs
+named (runs/index.rst), function figures from the CI run named in the table.
 
 ## Targets and measured results
 
@@ -49,6 +52,7 @@ figures from the CI run named in the table.
 | scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R20 netlists (R17 the same) |
 | flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 52.4 ps at SS, 49.9 ps at FF; setup -119.2 ps into the forward unit's pixel input | R20 (R17: spread 109.9 and 102.2 ps) |
 | top setup and hold at SS, global routing | at least 0, no overflow | overflow 0 (22% layer adjustment); after repair setup -16.7 ps (forward unit's pixel input), hold met at the 12 ps margin | R20, commit 6d6cf02 (R18: -205.6 and -54.2 ps) |
+| top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
 | exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.91% / 0.94% (VDD / VSS) | R20 (R16, R18 the same) |
 | top IR drop, sign-off (command's currents) | 2% | VDD 3.35% at the PHY; VSS and VDDA pass | R20 (R17: VSS 2.67%) |
@@ -90,17 +94,19 @@ utilizations give is 554.04 x 369.36 um.
   at SS on 53 endpoints of the pixel handshake: the unpacker settled with
   the parser in the channel between the west engines and in the strip, so
   `pixel_ready` runs about 500 ps of wire from the forward unit's south edge
-  and back; flat timing shows -119.2 ps in the other direction. A region for the
-  unpacker under the forward unit's pixel input moved the miss to the
-  unpacker's same-cycle outputs to the frame tracker (-310.6 ps after the
-  tree build, trial), so the fix is a register on those outputs in the RTL,
-  not yet made. Shift hold misses by 200.4 ps at SS at
-  `scan_in[15]`, the head of the word-clock chain, clocked in shift behind
-  seven delay buffers of the tree build ahead of the test clock mux; the
-  flow repairs hold in mission mode only. Two pins exceed the 320 ps slew
-  limit, 34 clock pins of the spectrum write registers exceed 60 ps of clock
-  slew at TT, and the station and engine spread is 52.4 ps against 30 ps.
-  The top's hold repair placed 6,226 hold buffers.
+  and back; flat timing shows -119.2 ps in the other direction. With the
+  slice, parser, unpacker, tracker and counters fenced together by the
+  pixel pins (R21 trial) the handshake held by 506.2 ps after the tree
+  build, but the placer drew the controller and the result link to the
+  strip's south end, `result_ready` missed by 320 ps, and regions that hold
+  them at the north end failed detailed placement; not kept. Shift hold
+  missed by 200.4 ps at SS at `scan_in[15]`; the tree step now moves the
+  test clock mux's input so that the word-clock flops sit at the mean arrival
+  in shift (R21, +539.7 ps at global routing on R20's placement, not yet
+  signed off). Two pins exceed the 320 ps slew limit, 34 clock pins of the
+  spectrum write registers exceed 60 ps of clock slew at TT, and the station
+  and engine spread is 52.4 ps against 30 ps. The top's hold repair placed
+  6,226 hold buffers.
 - VDD reaches the PHY's pins through core M8 straps over the PHY's east band,
   so M8 over the PHY carries VDD there, which the specification does not
   allow, and those straps do not hold the command's 18 mA to 2%. The PHY view's
@@ -127,10 +133,12 @@ utilizations give is 554.04 x 369.36 um.
 - The PHY LEF blocks M1 to M6 over the PHY. M7 is left open for its supply
   straps, so the rule of no signal wire over the PHY rests on the top's own
   blockages and on the final layout check.
-- `make signoff` has not run whole in one go. R18 ran its targets in one
-  build folder from a clean clone: the partitions to sign-off, and the top
-  through global routing's repair, where it was stopped. `make signoff` runs its steps one after another; with
-  `-j` the top's stages do not wait for the partitions' views.
+- `make signoff` has not yet run whole in one go. Its first run from a clean
+  clone (commit 19a041d) stopped at both partitions' floorplans, since its
+  `-j` reached the flow's makefile; the target now builds the partitions as
+  two makes side by side and calls the flow with `-j1` (commit 7ec8a46). The
+  run of that commit (R21) is recorded in runs/r21_make_signoff.rst with the
+  stage that it had reached.
 
 ## Layout
 
