@@ -316,6 +316,42 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - not run
      - 
+   * - R21
+     - placer_dhr
+     - trial: test clock advance on R20's placement, routed and finished; timing checks of the command alone
+     - -85.1
+     - not read
+     - -12.9 (FF; shift hold met at SS)
+     - 0
+     - 0
+     - 
+   * - R21
+     - plane_engine
+     - ``make signoff`` of commit 7ec8a46 from a clean clone: GDS, whole sign-off run (SIGNOFF PASS)
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774
+   * - R21
+     - forward_unit
+     - ``make signoff`` of commit 7ec8a46: base flow, ECO, GDS, whole sign-off run (register comparison fails)
+     - +3.1
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,657
+   * - R21
+     - placer_dhr
+     - ``make signoff`` of commit 7ec8a46: global routing (repair), detailed routing running at this record
+     - -147.5 (repair)
+     - -147.5 (repair)
+     - +12.0 (repair)
+     - 0
+     - 
+     - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -137,7 +137,64 @@ against -7.7 ps without (TNS -173.8 ps), through a data path 64 ps longer
 after the repair, which the flow's own repair did not see as failing. In
 shift, with global-route parasitics and the step, ``scan_in[15]`` holds by
 +539.7 ps, ``scan_out[15]`` by +709.3 ps, and the worst hold in shift is
-+51.5 ps (``station_table_write``'s scan input). Neither trial was routed.
++51.5 ps (``station_table_write``'s scan input).
+
+The run with the step was then routed (detailed routing 77 minutes at eleven
+threads beside the whole run below, 0 violations, 15.3 GB) and finished, and
+its timing checks were run by the command alone (``--only
+slack,clocks,electrical``, so no sign-off)::
+
+   SIGNOFF PARTIAL placer_dhr (not signed off): 0 passed; open: slack, clocks, electrical
+   fail setup/func/SS  -85.1 ps, u_unpacker/pixel_data[2] to u_forward/pixel_data[2]; 44 of 9,036 endpoints
+   fail hold/func/FF   -12.9 ps (TT -6.2 ps), u_controller/u_variance/g_capture[2].intensity_held[21]
+                       to u_unpacker/skid_data[2]/SI; 4 endpoints (the same in shift)
+   fail slew/SS        3 pins over 320 ps, worst 360.4 ps at place7581/Y
+   fail clock slew/TT  82.1 ps at u_controller/u_spectrum/write_data_held[55]/CLK; 21 of 3,564 pins
+   setup_slack_ns=-0.08512 hold_slack_ns=-0.012889
+
+Shift hold at SS now passes, ``scan_in[15]`` included (R20: -200.4 ps). The
+setup miss is the pixel handshake again, now in the direction into the
+forward unit, whose R20 ECO views the top had not read before. The new hold
+miss is a scan link from the controller's variance registers to the
+unpacker's skid register, which the hold repair had left at its 12 ps margin
+at global routing. Clock slew at TT fell from 160.9 ps on 34 pins to 82.1 ps
+on 21. The other checks were not run on this layout.
+
+.. image:: images/r21_placer_dhr_test_clock_final.png
 
 Whole run
 ---------
+
+``make signoff`` of commit 7ec8a46 started at 21:26 in a clean clone with a
+build folder of its own, beside the trials above. The clone had no locked
+limits beside it, so the command's lock check did not apply there (it passes
+in the checkout). Times and figures as read while it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - done at
+     - result
+   * - plane engine, RTL to views
+     - 22:21
+     - detailed routing 35 minutes, 13.2 GB
+   * - forward unit, RTL to GDS
+     - 23:28
+     - tree build 25 minutes, detailed routing 65 minutes, 22.0 GB
+   * - forward unit's ECO and views
+     - 01:18
+     - the same three clock gates advanced as in R20; -2.7 ps setup and +16.0 ps hold before its detailed routing, as in R20
+   * - plane engine sign-off
+     - by 01:52
+     - SIGNOFF PASS, 26 passed; setup +7.8 ps, hold +5.4 ps, area 4,774.4 um2, power 35.798 mW, as in R19
+   * - forward unit sign-off
+     - by 02:03
+     - SIGNOFF OPEN, 25 passed, open: rtl (459 registers of FFT stage 0's delay lines); setup +3.1 ps, hold +2.9 ps, area 8,657 um2, power 50.991 mW, as in R20
+   * - top, RTL to global routing
+     - 01:49
+     - the tree build as in R20 (engines' branch +3 buffers, 11 delay buffers, top registers -10.1 ps from the partitions'); global routing without overflow, repair ending at -147.5 ps on u_forward/pixel_data[2], hold met at 12 ps, the same as the trial without the test clock step
+
+Both partitions came out of the clean clone with the figures of their last
+recorded runs. The top's later steps were still running when this record
+was written; what they gave is in the run table.

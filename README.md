@@ -21,8 +21,9 @@ handshake with the forward unit, whose unpacker the placer put far from the
 forward unit's pixel pins, and missed hold in shift by 200.4 ps at SS at the
 head of the word-clock chain. R21 (commit 96bfd69) moves the test clock mux's
 input up the tree so that the word-clock flops see the clock at the mean
-arrival in shift: on R20's placement that hold check now passes by 539.7 ps
-at global routing, with the tree build's mission figures unchanged. A trial
+arrival in shift: on R20's placement that hold check passes by 539.7 ps at
+global routing, with the tree build's mission figures unchanged, and the
+command's timing checks on the routed trial find no shift hold miss at SS. A trial
 that put the link logic by the forward unit's pixel pins closed the
 handshake with 506 ps to spare but drew the controller and the result link
 away from the result pins, and was not kept. The forward unit's ECO meets
@@ -41,14 +42,15 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commits f632be4 and eccb5a7 |
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.8%, engine 100% / 100%, forward 97.5% / 93.7% | CI |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
-| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R19, commit ca49960 (R18, R16, R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | +3.1 ps | R20, commit da60b2b (R20 without the setup pass after hold: -2.1 ps; R19: -14.4 ps) |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R21 `make signoff`, commit 7ec8a46 (R19, R18, R16, R10 the same) |
+| forward unit setup at SS, sign-off | at least 0 | +3.1 ps | R20, commit da60b2b; R21 `make signoff` from a clean checkout the same (R20 without the setup pass after hold: -2.1 ps; R19: -14.4 ps) |
 | forward unit hold, sign-off | at least 0 | +2.9 ps | R20 (R19: +3.8 ps; R18: -1.3 ps at FF) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
 | forward unit register comparison with the RTL | pass | fails: 459 registers (stage 0 delay lines) | R20 (R19 and R20 without the setup pass after hold: pass; R14 to R18: 459) |
 | top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, DRC and LVS pass at sign-off | R20, commit 6d6cf02 (R17 the same) |
 | top setup and hold, final (sign-off) | at least 0 | setup -63.9 ps at SS (pixel handshake, 53 endpoints); mission hold met at SS, TT and FF; shift hold -200.4 ps at SS at scan_in[15] | R20, commit 6d6cf02 (R17: -21.3 ps setup, -63.9 ps hold at SS, -91.7 ps at FF) |
+| top setup and hold, final, forward unit's R20 views (timing checks alone) | at least 0 | setup -85.1 ps at SS (pixel handshake, 44 endpoints); hold -12.9 ps at FF on a scan link; shift hold met at SS | R21 trial, commit 96bfd69 |
 | scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R20 netlists (R17 the same) |
 | flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 52.4 ps at SS, 49.9 ps at FF; setup -119.2 ps into the forward unit's pixel input | R20 (R17: spread 109.9 and 102.2 ps) |
 | top setup and hold at SS, global routing | at least 0, no overflow | overflow 0 (22% layer adjustment); after repair setup -16.7 ps (forward unit's pixel input), hold met at the 12 ps margin | R20, commit 6d6cf02 (R18: -205.6 and -54.2 ps) |
@@ -102,8 +104,10 @@ utilizations give is 554.04 x 369.36 um.
   them at the north end failed detailed placement; not kept. Shift hold
   missed by 200.4 ps at SS at `scan_in[15]`; the tree step now moves the
   test clock mux's input so that the word-clock flops sit at the mean arrival
-  in shift (R21, +539.7 ps at global routing on R20's placement, not yet
-  signed off). Two pins exceed the 320 ps slew limit, 34 clock pins of the
+  in shift (R21: +539.7 ps at global routing on R20's placement; the routed
+  trial's timing checks find no shift hold miss at SS, but it has had no
+  whole sign-off run, and it misses setup by 85.1 ps in the pixel handshake
+  and hold by 12.9 ps at FF on a scan link). Two pins exceed the 320 ps slew limit, 34 clock pins of the
   spectrum write registers exceed 60 ps of clock slew at TT, and the station
   and engine spread is 52.4 ps against 30 ps. The top's hold repair placed
   6,226 hold buffers.
@@ -135,10 +139,12 @@ utilizations give is 554.04 x 369.36 um.
   blockages and on the final layout check.
 - `make signoff` has not yet run whole in one go. Its first run from a clean
   clone (commit 19a041d) stopped at both partitions' floorplans, since its
-  `-j` reached the flow's makefile; the target now builds the partitions as
-  two makes side by side and calls the flow with `-j1` (commit 7ec8a46). The
-  run of that commit (R21) is recorded in runs/r21_make_signoff.rst with the
-  stage that it had reached.
+  `-j` reached the flow's makefile. The run of commit 7ec8a46 (R21)
+  rebuilt both partitions from RTL to sign-off with the figures of their last
+  runs (engine SIGNOFF PASS, forward unit open on the register comparison
+  only) and had taken the top through global routing when this was written;
+  runs/r21_make_signoff.rst has the details. The lock check does not apply in
+  a clone without the locked limits beside it.
 
 ## Layout
 
