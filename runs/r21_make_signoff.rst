@@ -158,7 +158,11 @@ forward unit, whose R20 ECO views the top had not read before. The new hold
 miss is a scan link from the controller's variance registers to the
 unpacker's skid register, which the hold repair had left at its 12 ps margin
 at global routing. Clock slew at TT fell from 160.9 ps on 34 pins to 82.1 ps
-on 21. The other checks were not run on this layout.
+on 21. The command's exceptions, sdc and constrained checks, run alone on
+the same layout, pass (the cut at the pointer synchronizers is listed as in
+need of the project's proof), and ``scripts/shift_exception_proof.py``
+passes on its final netlist with 8 flops. The other checks were not run on
+this layout.
 
 .. image:: images/r21_placer_dhr_test_clock_final.png
 
