@@ -4,8 +4,9 @@ R21: make signoff from a clean clone, test clock advance, link logic trial
 Three things ran side by side: the first whole ``make signoff`` from a clean
 clone, a top trial with the link logic placed by the forward unit's pixel
 pins, and a top trial of the test clock step below on R20's placement. The
-trials ran at seven threads in build folders of their own, on the plane
-engine's final views of R19 and the forward unit's ECO views of R20.
+trials ran at seven or eleven threads, as given below, in build folders of
+their own, on the plane engine's final views of R19 and the forward unit's
+ECO views of R20.
 
 make signoff
 ------------
@@ -42,7 +43,8 @@ a buffer of the mean (``flow/placer_dhr/test_clock_advance.tcl``)::
    FLW-0994 Test clock advanced by 19 delay buffers; in shift the word-clock flops
             now see core_clk +25.6 ps from the top's mean.
 
-On R20's placement the tree step's mission figures are R20's own (setup
+On R20's placement (tree build at seven threads) the tree step's mission
+figures are R20's own (setup
 +1.1 ps after the joint repair, hold -81.3 ps and -27.9 ps after the hold
 pass; stage report -131.3 ps against R20's -130.7 ps), since the mux input is
 cut in func. In shift, with placement parasitics after the tree build:
@@ -60,10 +62,10 @@ cut in func. In shift, with placement parasitics after the tree build:
      - +1,170.6 ps
      - +612.7 ps
 
-With the word-clock flops at the mean, the write pointer into the core side's
-synchronizer missed hold in shift by up to 69.9 ps in the link logic trial's
-tree build, where it had been late by 690 ps before. That check is of a
-capture that shift never makes, as at the read pointer's synchronizer (R17):
+With the word-clock flops at the mean, the write pointer reached the core
+side's synchronizer up to 69.9 ps too early for hold in shift (link logic
+trial, after the tree build); with the flops 690 ps late it had never come
+near. That check is of a capture that shift never makes, as at the read pointer's synchronizer (R17):
 with scan enable high the flops take their scan inputs. The shift
 constraints now cut the hold check at the D pins of both pointer
 synchronizers, and ``make shift-proof`` proves the cut for both on the final
