@@ -201,6 +201,7 @@ in the checkout). Times and figures as read while it ran:
      - 01:49
      - the tree build as in R20 (engines' branch +3 buffers, 11 delay buffers, top registers -10.1 ps from the partitions'); global routing without overflow, repair ending at -147.5 ps on u_forward/pixel_data[2], hold met at 12 ps, the same as the trial without the test clock step
 
-Both partitions came out of the clean clone with the figures of their last
-recorded runs. The top's later steps were still running when this record
+Placed setup at SS (stage reports): engine -12.8 ps, forward unit -36.3 ps,
+top -24.9 ps, all within the 47 ps of the placement target. Both partitions
+came out of the clean clone with the figures of their last recorded runs. The top's later steps were still running when this record
 was written; what they gave is in the run table.

@@ -47,7 +47,7 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | forward unit hold, sign-off | at least 0 | +2.9 ps | R20 (R19: +3.8 ps; R18: -1.3 ps at FF) |
 | forward unit port registers near the mean clock arrival | at most 47 ps | 32.9 ps at SS | R14 (R11: 110 ps) |
 | forward unit register comparison with the RTL | pass | fails: 459 registers (stage 0 delay lines) | R20 (R19 and R20 without the setup pass after hold: pass; R14 to R18: 459) |
-| top placed setup at SS | at least -47 ps | -24.9 ps (forward unit's ECO views) | R18, commit 78905e3 (R17, base views: +17.2 ps; R16: -18.1 ps) |
+| placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.3 ps, top -24.9 ps (forward unit's ECO views) | R21 `make signoff` from a clean clone, commit 7ec8a46 (top R18 the same; R17, base views: +17.2 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, DRC and LVS pass at sign-off | R20, commit 6d6cf02 (R17 the same) |
 | top setup and hold, final (sign-off) | at least 0 | setup -63.9 ps at SS (pixel handshake, 53 endpoints); mission hold met at SS, TT and FF; shift hold -200.4 ps at SS at scan_in[15] | R20, commit 6d6cf02 (R17: -21.3 ps setup, -63.9 ps hold at SS, -91.7 ps at FF) |
 | top setup and hold, final, forward unit's R20 views (timing checks alone) | at least 0 | setup -85.1 ps at SS (pixel handshake, 44 endpoints); hold -12.9 ps at FF on a scan link; shift hold met at SS | R21 trial, commit 96bfd69 |
