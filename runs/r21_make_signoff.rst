@@ -166,6 +166,21 @@ need of the project's proof), and ``scripts/shift_exception_proof.py``
 passes on its final netlist with 8 flops. The other checks were not run on
 this layout.
 
+Flat timing (``scripts/flat_timing.py``) on this layout with the partitions'
+final netlists and SPEF, the forward unit's from its R20 ECO::
+
+   FAIL  setup all ss func: worst -317.3 ps (u_unpacker/pixel_data[2] -> u_forward/pixel_data_q[2]), TNS -1160.9 ps
+   FAIL  spread ss: 46.4 ps (limit 30) over 100 station and 200 engine registers
+   FAIL  spread ff: 52.4 ps (limit 30)
+   FAIL  insertion: engines' own 412 ps, forward unit's own 547.6 ps (limit 200)
+   FAIL  hold all ff func: worst -12.9 ps (the scan link above)
+   FAIL  flat timing: 9 of 42 items failed
+
+The shift hold at ``scan_in[15]`` that failed at FF in R20's flat timing
+(-39.7 ps) passes. Into the forward unit's pixel register the handshake is
+worse than at R20 (-119.2 ps); the unpacker's distance from the pixel pins
+remains the top's main miss.
+
 .. image:: images/r21_placer_dhr_test_clock_final.png
 
 Whole run
