@@ -154,8 +154,13 @@ if { $::env(IR_INSTANCE_POWER) != "" } {
     set total [lindex $fields end]
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
-      # The database keeps bus brackets in names escaped.
+      # The database keeps bus brackets in names escaped, and the slashes of
+      # the tree builder's buffer names too where they hold brackets.
       set name [string map {[ \\[ ] \\]} $name]
+      set inst [$block findInst $name]
+    }
+    if { $inst == "NULL" } {
+      set name [string map {/ \\/} $name]
       set inst [$block findInst $name]
     }
     if { $inst == "NULL" } {
