@@ -94,10 +94,12 @@ LEVELS = {
         row_gap=6.0,
         # The die's horizontal channel meets the unit's east edge 81 to 93 um
         # above its south edge, so the spectrum port and the clock sit there.
+        # The pixel input sits just below them, towards the link logic in that
+        # channel (on the south edge it was some 260 um away, R21).
         pin_groups=[
-            ("bottom", 0.10, 0.90, ["pixel_valid", "pixel_data[*]", "pixel_first", "pixel_ready",
-                                    "frame_abort", "config_column_offset[*]", "config_row_offset[*]"]),
             ("right", 0.10, 0.20, ["core_rst_n", "test_mode", "scan_en", "scan_in[*]", "scan_out[*]"]),
+            ("right", 0.21, 0.27, ["pixel_valid", "pixel_data[*]", "pixel_first", "pixel_ready",
+                                   "frame_abort", "config_column_offset[*]", "config_row_offset[*]"]),
             ("right", 0.28, 0.37, ["spectrum_write", "spectrum_address[*]", "spectrum_data[*]",
                                    "spectrum_done"]),
         ],

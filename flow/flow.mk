@@ -1,7 +1,11 @@
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_ROOT ?= build
-FLOW_CORES ?= 4
+# Placement and routing differ with the thread count, so it is pinned per
+# level. The forward unit is the long pole of make signoff and takes eight
+# threads beside the engine's four.
+FLOW_CORES_plane_engine ?= 4
+FLOW_CORES_forward_unit ?= 8
 PARTITIONS = plane_engine forward_unit
 
 FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -17,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/orfs \
 	BUILD_ROOT=$(FLOW_BUILD) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(FLOW_CORES_$(1)) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 STAGE_REPORT = $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \

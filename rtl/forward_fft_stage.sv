@@ -23,8 +23,8 @@ module forward_fft_stage
   logic [SPAN_BITS:0]  count;
   logic                first_half;
   logic                stage_clock;
-  logic signed [16:0]  delay_real [SPAN];
-  logic signed [16:0]  delay_imag [SPAN];
+  logic [SPAN-1:0][16:0] delay_real;  // packed, so that its registers keep their names
+  logic [SPAN-1:0][16:0] delay_imag;
   logic signed [16:0]  head_real;
   logic signed [16:0]  head_imag;
   logic signed [16:0]  sum_real;

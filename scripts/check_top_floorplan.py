@@ -18,6 +18,7 @@ CHANNEL_MAX = 12.0
 PHY_HALO = 5.0
 RECEIVE_REACH = 20.0
 CENTRE_REACH = 30.0
+PIXEL_REACH = 25.0
 ENGINE_ORIENT = {0: "R0", 1: "MY", 2: "MX", 3: "R180"}
 ANALOG_PINS = re.compile(r"^(lane_[pn]|refclk_[pn])(\[\d+\])?$")
 TOP_LAYERS = [f"M{level}" for level in range(1, 8)]
@@ -147,7 +148,8 @@ def check(odb, block, plan, config_text):
     report("forward spectrum port", all(edge_of(p, fbox) == "E" and channel[0] - 10 <= p[1] <= channel[1] + 10 for p in spectrum),
            f"{len(spectrum)} pins, channel {channel[0]:.2f} to {channel[1]:.2f} um")
     pixel = [p for name, p in pins.items() if name.startswith("pixel_")]
-    report("forward pixel input", pixel and all(edge_of(p, fbox) == "S" for p in pixel), f"{len(pixel)} pins on the south edge")
+    report("forward pixel input", pixel and all(edge_of(p, fbox) == "E" and channel[0] - PIXEL_REACH <= p[1] <= channel[0] for p in pixel),
+           f"{len(pixel)} pins on the east edge within {PIXEL_REACH} um below the channel")
 
     # PHY
     report("PHY corner", phy.getOrient() == "R0" and pbox[0] - core[0] < 1.0 and pbox[1] - core[1] < 1.0,

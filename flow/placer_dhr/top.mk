@@ -4,7 +4,6 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_ROOT ?= build
-FLOW_CORES ?= 4
 # Placement differs with the thread count, so it is pinned. The top runs
 # after its partitions, beside at most their sign-off of four jobs, and takes
 # eleven threads from R18 on (eight in R13 to R17).
