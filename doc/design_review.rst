@@ -6,7 +6,8 @@ it. Each finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
 named by their case (``+case=NAME``). A cover marked as open has not run yet
 and stands in the pending list until it has. DR-17 to DR-19 were found later, at the
-top's placement and first sign-off (R08, R13).
+top's placement and first sign-off (R08, R13), and DR-20 at the top's sign-off
+(R20, R21).
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +113,8 @@ top's placement and first sign-off (R08, R13).
      - medium
      - Every flop clocked through the test clock mux is stitched into chain 15 alone, whose ports are timed on ``word_clk`` in func; the other chains hold only ``core_clk`` flops.
      - top sign-off slack in both modes (open); scan flush of all 16 chains
+   * - DR-20
+     - The forward unit's pixel pins faced the receive logic on its south edge, but the link logic that drives them sits with the parser in the west channel at the strip (DR-18), some 260 um away. The handshake missed setup by 63.9 ps at SS at the top's sign-off (R20) and by 317.3 ps into the forward unit's pixel register in flat timing (R21). Fencing the link logic by the south pins drew the controller and the result link away from the result pins (R21).
+     - medium
+     - The pixel input, frame abort and configuration pins move to the forward unit's east edge just below the horizontal channel. On a trial placement the unpacker sits 67 um from them (R22).
+     - top floorplan check (pins on the east edge); top sign-off slack and flat timing (open)

@@ -549,8 +549,10 @@ M4 and M5 tracks, so engine and forward-unit origins move in steps of
   broadcast and clock pins on the edge facing the strip, near the die's
   horizontal centre line, so the four broadcast and clock paths are equal.
 - The forward unit (50% utilization) fills the west column above the PHY. Its
-  pixel input faces the receive logic below it. Its spectrum write port leaves
-  on its east edge through the horizontal channel, registered at both ends.
+  spectrum write port leaves on its east edge through the horizontal channel,
+  registered at both ends. Its pixel input, frame abort and configuration
+  pins sit on the same edge just below the channel, beside the link logic
+  (DR-20).
 - The PHY sits at the southwest corner (R0) with a 5 um halo, in which nothing
   is placed. No signal is routed over it. Its lane and reference-clock pins
   face the west edge, and its core-side pins face east to the capture flops
