@@ -54,6 +54,15 @@ foreach inst [$block getInsts] {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# A level that sets SRAM_CLOCK_REPEAT gets repeaters of the same buffer,
+# evenly along the way, on branches longer than that many um: the forward
+# unit's SRAMs stand up to 218 um from their branch, and the unbuffered wire
+# put the clock 390 ps late at its farthest SRAM (R22).
+set repeat_distance 0
+if {[info exists ::env(SRAM_CLOCK_REPEAT)] && $::env(SRAM_CLOCK_REPEAT) ne ""} {
+  set repeat_distance [expr {$::env(SRAM_CLOCK_REPEAT) * $dbu}]
+}
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst root
@@ -81,15 +90,44 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 933 "No level $level buffer on $root for [$inst getName]"
   }
 
+  # Repeaters along the branch, across first and then along.
+  set source [output_net $best]
+  set repeaters 0
+  if {$repeat_distance > 0} {
+    set repeaters [expr {int(ceil(double($best_distance) / $repeat_distance)) - 1}]
+  }
+  set box [$best getBBox]
+  set bx [$box xMin]
+  set by [$box yMin]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set along [expr {double($step) / ($repeaters + 1) * $best_distance}]
+    set across [expr {abs($px - $bx)}]
+    if {$along <= $across} {
+      set rx [expr {round($bx + ($px > $bx ? $along : -$along))}]
+      set ry $by
+    } else {
+      set rx $px
+      set ry [expr {round($by + ($py > $by ? $along - $across : $across - $along))}]
+    }
+    set repeater [odb::dbInst_create $block $buffer_master "sram_clock_repeater_${index}_$step"]
+    set repeated [odb::dbNet_create $block "sram_clock_${index}_$step"]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $repeated
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    set source $repeated
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [output_net $best]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  utl::info FLW 932 "[$inst getName] clocked through [$buffer getName] from [$best getName] (level $level), [format %.1f [expr {double($best_distance) / $dbu}]] um away."
+  utl::info FLW 932 "[$inst getName] clocked through [$buffer getName] from [$best getName] (level $level), [format %.1f [expr {double($best_distance) / $dbu}]] um away, $repeaters repeaters."
   incr index
 }
 global_connect

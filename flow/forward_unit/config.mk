@@ -2,6 +2,10 @@ export DESIGN_NAME = forward_unit
 SRAMS = fakeram_256x128
 export SCAN_CHAINS = 4
 
+# CLOCK TREE
+# The corner-turn SRAMs stand far from the register tree's branches.
+export SRAM_CLOCK_REPEAT = 80
+
 # ECO
 # Port registers more than 35 ps from the mean clock arrival get a clock
 # buffer of their own, fed 40 ps ahead of the mean (sign-off allows 47 ps).
