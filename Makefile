@@ -9,6 +9,7 @@ include flow/placer_dhr/top.mk
 
 .PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
 	scan scan-negative ir flat-timing shift-proof shift-proof-negative check-final \
+	check-final-plane_engine check-final-forward_unit check-final-placer_dhr \
 	signoff-plane_engine signoff-forward_unit signoff-placer_dhr \
 	signoff-run-plane_engine signoff-run-forward_unit signoff-run-placer_dhr
 
@@ -72,10 +73,14 @@ signoff-run-forward_unit:
 signoff-run-placer_dhr:
 	signoff run signoff/placer_dhr.toml -j 8 --record --out $(SIGNOFF_OUT)/placer_dhr
 
-check-final:
-	python3 scripts/check_floorplan.py plane_engine --stage final --build-root $(BUILD_ROOT)
-	python3 scripts/check_floorplan.py forward_unit --stage final --build-root $(BUILD_ROOT) \
-		--odb $(ORFS_RESULTS)/forward_unit/$(VARIANT_forward_unit)/6_final.odb
+# One target a level, so that make -k checks every level after a failure.
+check-final: check-final-plane_engine check-final-forward_unit check-final-placer_dhr
+
+check-final-plane_engine check-final-forward_unit: check-final-%:
+	python3 scripts/check_floorplan.py $* --stage final --build-root $(BUILD_ROOT) \
+		--odb $(ORFS_RESULTS)/$*/$(VARIANT_$*)/6_final.odb
+
+check-final-placer_dhr:
 	python3 scripts/check_top_floorplan.py --stage final --build-root $(BUILD_ROOT)
 
 # FUNCTION
