@@ -345,13 +345,13 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 8,657
    * - R21
      - placer_dhr
-     - ``make signoff`` of commit 7ec8a46: global routing (repair), detailed routing running at this record
-     - -147.5 (repair)
-     - -147.5 (repair)
-     - +12.0 (repair)
+     - ``make signoff`` of commit 7ec8a46, completed at commit f0f6c96 (tree build on): GDS, whole sign-off run (SIGNOFF OPEN: ir, slack, clocks, electrical, levels); shift hold met at SS
+     - -85.1
+     - -970.3
+     - -12.9
      - 0
-     - 
-     - 
+     - 0
+     - 3,881.5
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on. The top's RTL carries the register station on the

@@ -218,5 +218,69 @@ in the checkout). Times and figures as read while it ran:
 
 Placed setup at SS (stage reports): engine -12.8 ps, forward unit -36.3 ps,
 top -24.9 ps, all within the 47 ps of the placement target. Both partitions
-came out of the clean clone with the figures of their last recorded runs. The top's later steps were still running when this record
-was written; what they gave is in the run table.
+came out of the clean clone with the figures of their last recorded runs.
+
+The end of the session stopped the top in detailed routing.
+
+Completion at commit f0f6c96
+----------------------------
+
+The next session updated the same clone to commit f0f6c96, which adds the
+test clock step to the top's tree build and the shift constraint's cut at
+the write pointer's synchronizer, and changes nothing that a partition or the
+top's placement reads. It then ran the rest of the target's steps by hand:
+``make -k views-placer_dhr``, then ``make -k signoff-run-placer_dhr`` beside
+the scripts (``scan scan-negative flat-timing shift-proof shift-proof-negative
+check-final check-final-negative xcheck``), then ``make -k ir``. The flow kept
+the top's placement, whose inputs had not changed, and built the tree anew
+(03:17 to 04:44, detailed routing 0 violations). The partitions' sign-off
+reports above stood; they were not run again.
+
+The tree build, global routing and the layout came out as in the routed
+trial of the test clock step above, and so did the command's timing checks::
+
+   SIGNOFF OPEN placer_dhr (not signed off): 23 passed; open: ir, slack, clocks, electrical, levels
+   fail setup/func/SS   -85.1 ps, u_unpacker/pixel_data[2] to u_forward/pixel_data[2]; 44 of 9,036 endpoints
+   fail hold/func/FF    -12.9 ps (TT -6.2 ps), u_controller/u_variance/g_capture[2].intensity_held[21]
+                        to u_unpacker/skid_data[2]/SI; the same in shift
+   fail slew/SS         3 pins over 320 ps, worst 360.4 ps at place7581/Y
+   fail clock slew/TT   82.1 ps at u_controller/u_spectrum/write_data_held[55]/CLK; 21 of 3,564 pins
+   fail drop/VDD        3.35 %, 23.4 mV at u_phy (at most 2 %)
+   fail levels          the forward unit's report says OPEN (register comparison)
+
+Shift hold at SS passes at the top's first whole sign-off with the test
+clock step (R20: -200.4 ps). DRC, LVS, routing, the register comparison with
+the RTL, equivalence, gate-level simulation, bench, coverage, mutants,
+crossings, exceptions and the SDC checks pass. Power is 260.8 mW. The lock
+check did not apply, as in the partitions' runs.
+
+The scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scan``
+     - pass: engine 2 chains (3,622 flops), forward unit 4 (7,245), top 16 with the partitions (25,297)
+   * - ``scan-negative``, ``shift-proof-negative``, ``check-final-negative``
+     - pass (each bad input fails as it must)
+   * - ``shift-proof``
+     - pass, 8 flops
+   * - ``xcheck``
+     - pass, 839 cycles
+   * - ``flat-timing``
+     - 9 of 42 items fail, the figures of the routed trial above
+   * - ``check-final``
+     - engine: 39 passed, clock insertion 316.3 to 447.6 ps against 200 ps; the recipe then stopped, so the forward unit's and the top's checks were run by hand on the same layouts: forward unit 46 passed, clock insertion 327.0 to 572.5 ps; top all passed. The target now has one step a level (commit f00edfe).
+   * - ``ir``
+     - partitions pass (engine 0.81 % / 0.84 %, forward unit 0.91 % / 0.94 %); the top's drops pass (VDD 1.15 %, VSS 1.47 %, VDDA 0.31 %; summed 1.83 % and 1.70 %), but the run fails on 298 instances of the power list that its lookup missed; with the lookup of commit 5bb9314 on the same layout every instance is found (223,396) and the run passes: VDD 1.11 %, VSS 1.41 %, VDDA 0.31 %, summed VDD 1.83 %, VSS 1.70 %
+
+The run took 4 hours 23 minutes from the start to the top's global routing,
+and 2 hours 34 minutes from the top's tree build to the end of the IR step.
+In one go the target would take about 6 hours 40 minutes, with the forward
+unit's four-thread flow and ECO (3 hours 52 minutes) as its long pole, which
+leaves no room in a working session. The forward unit is pinned at eight
+threads from commit 9ca27dc on.
+
+.. image:: images/r21_placer_dhr_make_signoff_final.png
