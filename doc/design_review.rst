@@ -117,4 +117,4 @@ top's placement and first sign-off (R08, R13), and DR-20 at the top's sign-off
      - The forward unit's pixel pins faced the receive logic on its south edge, but the link logic that drives them sits with the parser in the west channel at the strip (DR-18), some 260 um away. The handshake missed setup by 63.9 ps at SS at the top's sign-off (R20) and by 317.3 ps into the forward unit's pixel register in flat timing (R21). Fencing the link logic by the south pins drew the controller and the result link away from the result pins (R21).
      - medium
      - The pixel input, frame abort and configuration pins move to the forward unit's east edge just below the horizontal channel. On a trial placement the unpacker sits 67 um from them (R22).
-     - top floorplan check (pins on the east edge); top sign-off slack and flat timing (open)
+     - top floorplan check (pins on the east edge); the top's global routing on R22's forward unit (setup +0.6 ps after repair); top sign-off slack and flat timing (open)

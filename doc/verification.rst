@@ -39,12 +39,12 @@ Surviving mutants
      - ``plane_engine.sv:265``
      - The sums are equal whenever ``sum_valid`` is high. The top captures them
        only on ``sum_valid`` and uses them only after all four engines report.
-   * - forward_unit 20
+   * - forward_unit 19
      - ``forward_unit.sv:339``, a stray ``spectrum_write`` on reset or abort
      - The stray word lands in the aborted frame's half, or in half 0 after a
        reset. That half is free or being filled, never the one searched, and
        every frame rewrites all 1,024 words before its spectrum is complete.
-   * - forward_unit 29
+   * - forward_unit 27
      - ``forward_fft_stage.sv:252``, stage-1 positive saturation gives 0x7FFE
      - Saturation needs a stage-1 input of at least 32,767.1. Row inputs reach
        at most 32,762.3, so the row phase cannot saturate. In the column phase

@@ -352,8 +352,27 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 3,881.5
+   * - R22
+     - forward_unit
+     - commit 154d032 at eight threads: packed delay lines, pixel pins on the east edge, SRAM clock repeaters; base flow, ECO, GDS, whole sign-off run (SIGNOFF FAIL: slack, clocks, routing, drc; register comparison passes)
+     - -39.1
+     - -215.2
+     - -4.3
+     - 0
+     - 0 (1 at sign-off)
+     - 8,673.1
+   * - R22
+     - placer_dhr
+     - on the forward unit's R22 views: global routing (repair), detailed routing
+     - +0.6 (repair)
+     - 0 (repair)
+     - -15.6 (repair, 12 ps margin)
+     - 0
+     - 
+     - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
-every run from R03 on. The top's RTL carries the register station on the
+every run from R03 on, and the forward unit's has packed delay lines (commit
+9ca27dc) from R22 on. The top's RTL carries the register station on the
 parser's write (commit f632be4) in every run after R08, and the receive slice
 (commit a34e877) from R13 on, and the registered S2 of the numerator from R16 on.

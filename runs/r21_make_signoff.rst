@@ -220,15 +220,15 @@ Placed setup at SS (stage reports): engine -12.8 ps, forward unit -36.3 ps,
 top -24.9 ps, all within the 47 ps of the placement target. Both partitions
 came out of the clean clone with the figures of their last recorded runs.
 
-The end of the session stopped the top in detailed routing.
+The run was stopped in the top's detailed routing.
 
 Completion at commit f0f6c96
 ----------------------------
 
-The next session updated the same clone to commit f0f6c96, which adds the
+The same clone was then updated to commit f0f6c96, which adds the
 test clock step to the top's tree build and the shift constraint's cut at
 the write pointer's synchronizer, and changes nothing that a partition or the
-top's placement reads. It then ran the rest of the target's steps by hand:
+top's placement reads, and the rest of the target's steps were run as targets of their own:
 ``make -k views-placer_dhr``, then ``make -k signoff-run-placer_dhr`` beside
 the scripts (``scan scan-negative flat-timing shift-proof shift-proof-negative
 check-final check-final-negative xcheck``), then ``make -k ir``. The flow kept
@@ -272,7 +272,7 @@ The scripts:
    * - ``flat-timing``
      - 9 of 42 items fail, the figures of the routed trial above
    * - ``check-final``
-     - engine: 39 passed, clock insertion 316.3 to 447.6 ps against 200 ps; the recipe then stopped, so the forward unit's and the top's checks were run by hand on the same layouts: forward unit 46 passed, clock insertion 327.0 to 572.5 ps; top all passed. The target now has one step a level (commit f00edfe).
+     - engine: 39 passed, clock insertion 316.3 to 447.6 ps against 200 ps; the recipe then stopped, so the forward unit's and the top's checks were run separately on the same layouts: forward unit 46 passed, clock insertion 327.0 to 572.5 ps; top all passed. The target now has one step a level (commit f00edfe).
    * - ``ir``
      - partitions pass (engine 0.81 % / 0.84 %, forward unit 0.91 % / 0.94 %); the top's drops pass (VDD 1.15 %, VSS 1.47 %, VDDA 0.31 %; summed 1.83 % and 1.70 %), but the run fails on 298 instances of the power list that its lookup missed; with the lookup of commit 5bb9314 on the same layout every instance is found (223,396) and the run passes: VDD 1.11 %, VSS 1.41 %, VDDA 0.31 %, summed VDD 1.83 %, VSS 1.70 %
 
@@ -280,7 +280,7 @@ The run took 4 hours 23 minutes from the start to the top's global routing,
 and 2 hours 34 minutes from the top's tree build to the end of the IR step.
 In one go the target would take about 6 hours 40 minutes, with the forward
 unit's four-thread flow and ECO (3 hours 52 minutes) as its long pole, which
-leaves no room in a working session. The forward unit is pinned at eight
+is too long for a working day. The forward unit is pinned at eight
 threads from commit 9ca27dc on.
 
 .. image:: images/r21_placer_dhr_make_signoff_final.png
