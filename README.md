@@ -20,8 +20,9 @@ register comparison with the RTL. The top passed 23 checks, DRC, LVS and shift
 hold at SS among them, and missed setup by 85.1 ps in the pixel handshake with
 the forward unit, hold by 12.9 ps at FF on one scan link, clock slew on 21
 pins, slew on 3 pins and VDD IR at the PHY. R22 (commits 9ca27dc and 154d032)
-removes the causes of the first two forward-unit misses. Packed delay lines
-keep their registers' names, and the register comparison passes. The pixel
+removes the causes of the register comparison's failure and of the
+handshake's miss. Packed delay lines keep their registers' names, and the
+register comparison passes. The pixel
 pins move to the forward unit's east edge beside the link logic, and the top's
 global routing on R22's forward unit ends with setup met (+0.6 ps, R21:
 -94.3 ps). That forward unit, however, misses setup by 39.1 ps, hold by
