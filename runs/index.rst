@@ -363,12 +363,12 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 8,673.1
    * - R22
      - placer_dhr
-     - on the forward unit's R22 views: global routing (repair), detailed routing
-     - +0.6 (repair)
-     - 0 (repair)
-     - -15.6 (repair, 12 ps margin)
+     - on the forward unit's R22 views: routed and finished; the command's timing checks alone (setup, hold, clocks, slew open)
+     - -30.7
+     - -97.3
+     - -18.5
      - 0
-     - 
+     - 0
      - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in

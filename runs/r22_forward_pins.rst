@@ -172,9 +172,36 @@ the test clock mux's input by 19 buffers (+20.5 ps from the mean in shift,
 than 230 ps at that stage, and global routing's repair ends with setup met
 at every endpoint.
 
-Detailed routing of this top was running when this record was written; the
-run table has what it reached. The top has had no sign-off run on R22's
-forward unit, whose own misses above would stand in it.
+Detailed routing ended with 0 violations after 43 minutes, and the
+layout was finished and its views written by 08:00. The command's timing
+checks alone on it (``--only slack,clocks,electrical``, so no sign-off)::
+
+   SIGNOFF PARTIAL placer_dhr (not signed off): 0 passed; open: slack, clocks, electrical
+   fail setup/func/SS    -30.7 ps, u_controller/u_variance/variance_engine[0] to variance_dark;
+                         7 of 9,036 endpoints
+   fail hold/func/FF     -18.5 ps (TT -6.3 ps), result_ready to u_result/result_data[20];
+                         37 endpoints (shift: -14.5 ps at FF)
+   fail port_skew/SS     72.6 ps (at most 47.05), u_controller/record_cycles[11]/CLK at 833.6 ps,
+                         mean 761.0 ps; 72 of 73 port registers
+   fail clock slew/TT    111.2 ps at u_controller/u_spectrum/write_data_held[69]/CLK; 32 of 3,564 pins
+   fail slew/SS          3 pins over 320 ps, worst 328.1 ps
+
+No path of the pixel handshake is among the misses (R21: -85.1 ps on 44
+endpoints). The worst setup path is now inside the controller's variance
+unit, and the hold misses and the port skew sit at the result link, whose
+registers the tree now clocks 73 ps after the top's mean. Flat timing
+(``make flat-timing``) fails 11 of 42 items::
+
+   FAIL  setup controls ss func: worst -107.8 ps (u_controller/u_golden/depth[52] -> u_plane3/pass_depth_q[4])
+   FAIL  spread ss: 95.7 ps (limit 30); spread ff: 65.1 ps
+   FAIL  insertion: engines' own 412.4 ps, forward unit's own 524.7 ps (limit 200)
+   FAIL  hold all ff func: worst -36.6 ps (result_ready -> u_result/result_data[20]); shift -12.2 ps
+
+Its worst setup path is no longer the pixel handshake (R21: -317.3 ps into
+the forward unit's pixel register) but a search depth into engine 3, and the
+spread of the station and engine registers doubled (R21: 46.4 ps at SS).
+The top has had no whole sign-off run on R22's forward unit, whose own misses
+above would stand in it.
 
 .. image:: images/r22_placer_dhr_pin_trial_place.png
 

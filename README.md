@@ -25,9 +25,12 @@ handshake's miss. Packed delay lines keep their registers' names, and the
 register comparison passes. The pixel
 pins move to the forward unit's east edge beside the link logic, and the top's
 global routing on R22's forward unit ends with setup met (+0.6 ps, R21:
--94.3 ps). That forward unit, however, misses setup by 39.1 ps, hold by
-4.3 ps at TT and its port skew limit, and has one M3 spacing error, and the
-top has not had a whole sign-off run on it. `signoff/pending` lists every
+-94.3 ps). Routed on that forward unit, the top's timing checks find no miss
+in the handshake; they find setup -30.7 ps inside the controller, hold
+-18.5 ps at FF and port skew 72.6 ps at the result link. That forward unit
+misses setup by 39.1 ps, hold by 4.3 ps at TT and its port skew limit, and
+has one M3 spacing error, and the top has not had a whole sign-off run on
+it. `signoff/pending` lists every
 open check. RTL is frozen (see below). Layout figures come from the runs
 named (runs/index.rst), function figures from the CI run named in the table.
 
@@ -50,6 +53,7 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | top setup and hold, final (sign-off) | at least 0 | setup -85.1 ps at SS (pixel handshake, 44 endpoints); hold -12.9 ps at FF and -6.2 ps at TT on one scan link; shift hold met at SS | R21 `make signoff`, commit f0f6c96 (R20: -63.9 ps setup, shift hold -200.4 ps at SS) |
 | scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R21 `make signoff` (R20, R17 the same) |
 | flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS and FF; spread 46.4 ps at SS, 52.4 ps at FF; setup -317.3 ps into the forward unit's pixel input; 9 of 42 items fail | R21 `make signoff` (R20: spread 52.4 and 49.9 ps, -119.2 ps) |
+| top setup and hold, final, forward unit's R22 views (timing checks alone) | at least 0 | setup -30.7 ps at SS (inside u_variance, 7 endpoints); hold -18.5 ps at FF at result_ready; no pixel handshake path fails | R22, commit 154d032 |
 | top setup and hold at SS, global routing | at least 0, no overflow | overflow 0; after repair setup +0.6 ps, hold repair short of its 12 ps margin at -15.6 ps; stage report +0.5 ps and +11.4 ps | R22 on the forward unit's R22 views, commit 154d032 (R21 at commit f0f6c96: -94.3 ps at the pixel input) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
@@ -98,8 +102,11 @@ utilizations give is 554.04 x 369.36 um.
   the forward unit's pixel pins on its south edge; flat timing shows
   -317.3 ps into the forward unit's pixel register. R22 moves those pins to
   the forward unit's east edge below the channel (DR-20); on a trial
-  placement the unpacker then sits 67 um from them, but the top has not been
-  routed on that forward unit. Hold misses by 12.9 ps at FF on one scan link
+  placement the unpacker then sits 67 um from them, and the top routed on
+  R22's forward unit misses no handshake path, but setup by 30.7 ps inside
+  the controller's variance unit, hold by 18.5 ps at FF and port skew by
+  72.6 ps at the result link (timing checks alone; flat timing 11 of 42 fail,
+  with the station and engine spread at 95.7 ps). Hold misses by 12.9 ps at FF on one scan link
   into the unpacker, which the flow's hold repair left at its 12 ps margin at
   global routing; the top has no ECO stage on its routed database yet. Three
   pins exceed the 320 ps slew limit, 21 clock pins of the spectrum write
