@@ -203,8 +203,11 @@ spread of the station and engine registers doubled (R21: 46.4 ps at SS).
 The top has had no whole sign-off run on R22's forward unit, whose own misses
 above would stand in it.
 
+.. image:: images/r22_placer_dhr_final.png
+
 .. image:: images/r22_placer_dhr_pin_trial_place.png
 
-The picture is the trial placement on the forward unit's placement abstract:
+The first picture is the routed top on R22's forward unit, the second the
+trial placement on the forward unit's placement abstract:
 the link logic sits in the channel between the west engines, and the pixel
 wires run straight from it to the forward unit's east edge.
