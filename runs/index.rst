@@ -363,7 +363,7 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 8,673.1
    * - R22
      - placer_dhr
-     - on the forward unit's R22 views: routed and finished; the command's timing checks alone (setup, hold, clocks, slew open)
+     - on the forward unit's R22 views: GDS, whole sign-off run (SIGNOFF FAIL: drc from the forward unit, record; open: ir, slack, clocks, electrical, levels)
      - -30.7
      - -97.3
      - -18.5

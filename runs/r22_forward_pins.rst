@@ -200,8 +200,28 @@ registers the tree now clocks 73 ps after the top's mean. Flat timing
 Its worst setup path is no longer the pixel handshake (R21: -317.3 ps into
 the forward unit's pixel register) but a search depth into engine 3, and the
 spread of the station and engine registers doubled (R21: 46.4 ps at SS).
-The top has had no whole sign-off run on R22's forward unit, whose own misses
-above would stand in it.
+The exact-current IR script (``make ir``, with the power lists of this
+top's and the forward unit's sign-off runs) passes: top VDD 1.68 %, VSS
+1.63 %, VDDA 0.31 % at 18 mA, summed VDD 1.83 % and VSS 1.70 %, forward unit
+0.89 % and 0.92 %. The top's worst pin is a register tree buffer
+(clkbuf_3_6_0_core_clk_regs), at 10.61 mV against R21's 6.97 mV.
+
+A whole sign-off run of this top followed (``signoff run
+signoff/placer_dhr.toml -j 6``, without ``--record``), 08:01 to 09:00::
+
+   SIGNOFF FAIL placer_dhr (not signed off): 22 passed; failed: drc, record;
+                open: ir, slack, clocks, electrical, levels
+   fail drc      1 M3.S.6 corner-to-corner spacing at (129.84, 292.47) um, the forward
+                 unit's own error at (122.93, 190.95) um in its frame
+   fail record   setup, hold and excepted endpoints differ from the figures on record,
+                 which are R20's in this clone
+   fail levels   the forward unit's report says FAIL; the engine's report predates the
+                 change to rtl/forward_fft_stage.sv
+   open ir       VDD 3.35 % at u_phy, as in R21
+
+Slack, clocks and electrical read as in the timing checks above. LVS,
+routing, the register comparison, equivalence, gate-level simulation, bench,
+coverage, mutants, crossings and the SDC checks pass.
 
 .. image:: images/r22_placer_dhr_final.png
 

@@ -29,8 +29,8 @@ global routing on R22's forward unit ends with setup met (+0.6 ps, R21:
 in the handshake; they find setup -30.7 ps inside the controller, hold
 -18.5 ps at FF and port skew 72.6 ps at the result link. That forward unit
 misses setup by 39.1 ps, hold by 4.3 ps at TT and its port skew limit, and
-has one M3 spacing error, and the top has not had a whole sign-off run on
-it. `signoff/pending` lists every
+has one M3 spacing error, which the top's whole sign-off run on it (R22,
+SIGNOFF FAIL, 22 passed) also reports. `signoff/pending` lists every
 open check. RTL is frozen (see below). Layout figures come from the runs
 named (runs/index.rst), function figures from the CI run named in the table.
 
