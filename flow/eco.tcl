@@ -38,10 +38,20 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+# CLOCK ARRIVALS
+# Measured on the routed database's parasitics, ahead of the repair. A
+# second port clock pass after the ECO's routing, without a repair after it,
+# left hold -34.4 ps at FF from the port registers that it moved (R24 trial),
+# so the ECO runs the first pass only.
+set flow_dir [file dirname [info script]]
 if {[info exists ::env(PORT_CLOCK_LIMIT)]} {
-  source [file join [file dirname [info script]] port_clock_eco.tcl]
+  set ::port_clock_pass first
+  source [file join $flow_dir port_clock_eco.tcl]
 }
-source [file join [file dirname [info script]] hold_branches.tcl]
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  source [file join $flow_dir sram_clock_advance.tcl]
+}
+source [file join $flow_dir hold_branches.tcl]
 detailed_placement
 source $::env(FASTROUTE_TCL)
 pin_access

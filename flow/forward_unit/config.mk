@@ -11,5 +11,8 @@ export SRAM_CLOCK_REPEAT = 80
 # buffer of their own, fed 40 ps ahead of the mean (sign-off allows 47 ps).
 export PORT_CLOCK_LIMIT = 35
 export PORT_CLOCK_LEAD = 40
+# SRAM clocks that arrive later than 20 ps before their read registers' are
+# advanced up the register tree (R22: 220 ps after them).
+export SRAM_CLOCK_LEAD = 20
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk

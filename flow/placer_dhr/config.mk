@@ -116,12 +116,16 @@ export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
-# The port register step of the forward unit's ECO is not used here: behind
-# the top's delay chain its buffer for the result link hung 345 ps of wire
-# below a far branch point and clocked the result registers 400 ps after the
-# mean (trial on the partitions' base views), which the hold repair could not
-# meet.
 export HOLD_SLACK_MARGIN = 12
+# Port registers more than 35 ps from the mean clock arrival move with their
+# whole leaf up their branch after the tree build (cts_post.tcl; sign-off
+# allows 47 ps). A buffer of their own, the forward unit's way, hung 345 ps of
+# wire below a far branch point behind the top's delay chain and clocked the
+# result registers 400 ps after the mean (trial on the partitions' base
+# views), so the top moves leaves only.
+export PORT_CLOCK_LIMIT = 35
+export PORT_CLOCK_LEAD = 40
+export PORT_CLOCK_MOVE_LEAVES = 1
 # The partitions' clock pins get a tree of their own with a repeater every
 # 40 um, apart from the tree build, and the top's tree a delay chain at the
 # port (cts_pre.tcl, clock_align.tcl). The tree builder counts the clock
@@ -156,5 +160,6 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/gr
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
   $(TOP_FLOW_DIR)/place_post.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
-  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/test_clock_advance.tcl
+  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/test_clock_advance.tcl \
+  $(TOP_FLOW_DIR)/../port_clock_eco.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl
