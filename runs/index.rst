@@ -370,6 +370,51 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 
+   * - R23
+     - plane_engine
+     - ``make signoff`` of commit 98c2b2f in one go: GDS, whole sign-off run (SIGNOFF PASS)
+     - +7.8
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,774.4
+   * - R23
+     - forward_unit
+     - ``make signoff`` of commit 98c2b2f: ECO, GDS, whole sign-off run (SIGNOFF OPEN: routing, drc, slack, clocks), the figures of R22
+     - -39.1
+     - -215.2
+     - -4.3
+     - 0
+     - 0 (1 at sign-off)
+     - 8,673.1
+   * - R23
+     - placer_dhr
+     - ``make signoff`` of commit 98c2b2f: GDS, whole sign-off run (SIGNOFF FAIL: drc from the forward unit; open: ir, slack, clocks, electrical, levels), the figures of R22
+     - -30.7
+     - -97.3
+     - -18.5
+     - 0
+     - 0 (1 at sign-off)
+     - 3,873.7
+   * - R24
+     - placer_dhr
+     - trial from R22's placement at four threads: port registers' leaves moved after the tree build; global routing (stage report)
+     - -4.3
+     - -4.3
+     - +24.2
+     - 0
+     - not run
+     - 
+   * - R24
+     - forward_unit
+     - trial of R22's ECO at three threads with the SRAM clock advance and a second port clock pass after routing (command's slack, clocks, routing, electrical only)
+     - -56.2
+     - -218.4
+     - -34.4
+     - 0
+     - 0
+     - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on, and the forward unit's has packed delay lines (commit

@@ -13,19 +13,19 @@ forward_unit,synth_cells,55885
 forward_unit,timed_endpoints,31502
 forward_unit,wire_length_um,305736
 placer_dhr,bench_frame_cycles,51034
-placer_dhr,cell_area_um2,3881.55
+placer_dhr,cell_area_um2,3873.67
 placer_dhr,core_area_um2,202650
 placer_dhr,die_area_um2,204640
 placer_dhr,excepted_endpoints,202
 placer_dhr,exceptions,22
-placer_dhr,hold_slack_ns,-0.012889
+placer_dhr,hold_slack_ns,-0.018483
 placer_dhr,max_delays_ns,0.941
 placer_dhr,period_ns,0.941
-placer_dhr,power_mw,260.801
-placer_dhr,setup_slack_ns,-0.08512
+placer_dhr,power_mw,260.499
+placer_dhr,setup_slack_ns,-0.030679
 placer_dhr,synth_cells,21029
 placer_dhr,timed_endpoints,18165
-placer_dhr,wire_length_um,460603
+placer_dhr,wire_length_um,439545
 plane_engine,bench_frame_cycles,51034
 plane_engine,cell_area_um2,4774.41
 plane_engine,core_area_um2,20518.7
