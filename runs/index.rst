@@ -415,6 +415,15 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 
+   * - R24
+     - forward_unit
+     - the ECO of commit 5436c12 on R22's routed forward unit at four threads (command's slack, clocks, routing, electrical only; port skew 118.0 ps)
+     - -29.0
+     - -207.9
+     - -1.9
+     - 0
+     - 0
+     - 
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on, and the forward unit's has packed delay lines (commit

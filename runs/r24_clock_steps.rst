@@ -151,3 +151,50 @@ leaves by their offset (``move_leaf``), which ran in the top trial and in a
 test of the second pass on R22's layout, not in this trial.
 
 .. image:: images/r24_forward_unit_eco_trial.png
+
+The landed ECO on the same database
+-----------------------------------
+
+The ECO of commit 5436c12 (first port clock pass with leaf moves and gate
+advance, SRAM clock advance, no second pass) was then run from R22's routed
+forward unit, at four threads. The first pass moved no gated leaf (no
+buffer up a slot leaf's branch gave back its offset); it advanced the four
+input slots' gates by one delay buffer each::
+
+   FLW-0946 g_slot[0].u_slot_gate.u_cell: 32 port registers 40.2 to 41.2 ps from the mean;
+            clock advanced by 1 buffers, about 32.6 ps.        (all four slots, 39.5 to 43.2 ps)
+   FLW-0957 u_corner_turn.g_bank\[0\].u_sram.u_macro clock 546.5 ps, read registers from
+            449.5 ps: branch sram_clock_repeater_0_1 moved from clkbuf_0_core_clk_regs to
+            delaybuf_19_core_clk, about 143.6 ps earlier.      (eight branches, 40.0 to 143.9 ps)
+
+It routed with 0 violations. The flow's report reads setup -26.8 ps
+(``spectrum_done`` output) and hold -1.9 ps at SS. The command, ``--only
+slack,clocks,routing,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - R22 ECO (and R23)
+     - landed ECO
+   * - setup at SS
+     - -39.1 ps (9 outputs), -38.9 ps (bank 0 read)
+     - -29.0 ps at the ``spectrum_done`` output (1 of 145), -17.8 ps inside FFT stage 3 (39 endpoints); the bank reads pass
+   * - hold
+     - -4.3 ps at TT
+     - -1.9 ps at SS (one SI pin), +1.7 ps at TT, +4.6 ps at FF
+   * - port skew at SS
+     - 91.8 ps, 171 of 179 over
+     - 118.0 ps at ``config_row_offset_q[6]``, 33 of 179 over
+   * - routing
+     - one M3 corner spacing
+     - passes
+   * - electrical
+     - pass
+     - pass
+
+The SRAM clock advance holds the bank reads. The port registers on the new
+port buffers, which the first pass feeds from ``clkbuf_0_core_clk_regs`` on
+the routed database's arrivals, come out up to 118 ps late after the ECO's
+repair and routing: the first pass alone does not hold them, as the probes
+above predicted.

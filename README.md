@@ -33,6 +33,9 @@ the register tree and also moved the port registers' clocks once more after
 routing, the bank reads, the output budgets and port skew (17.2 ps) passed,
 but hold then missed by 34.4 ps at FF, since no repair followed that last
 move; the landed ECO keeps the SRAM clock advance and leaves that move out.
+Run alone on the same database, the landed ECO held the bank reads and
+routed clean, and ended at setup -29.0 ps, hold -1.9 ps and port skew
+118.0 ps (33 of 179 port registers over; R22: 91.8 ps, 171 over).
 Moving the top's late port registers' leaves after its tree build put them
 within 23.3 ps of the mean at global routing (R22 routed: 72.6 ps late).
 Neither step has run in a whole flow yet. `signoff/pending` lists every open
@@ -49,9 +52,9 @@ check. RTL is frozen (see below). Layout figures come from the runs named
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.9%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 9ca27dc (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +7.8 ps, hold +5.4 ps, from a clean checkout | R23 `make signoff`, commit 98c2b2f (R21, R19, R18, R16, R10 the same) |
-| forward unit setup at SS, sign-off | at least 0 | -39.1 ps (output budget at spectrum_address[8]); -38.9 ps on the corner-turn read | R23 `make signoff`, commit 98c2b2f (R22 the same; R21 and R20: +3.1 ps). R24 trial of the SRAM clock advance and a second port clock pass: the bank reads and output budgets pass, -56.2 ps at pixel_ready |
-| forward unit hold, sign-off | at least 0 | -4.3 ps at TT on pixel_data[10] | R23 `make signoff` (R22 the same; R21 and R20: +2.9 ps). R24 trial: -34.4 ps at FF after the second port clock pass |
-| forward unit port registers near the mean clock arrival | at most 47 ps | 91.8 ps at SS (171 of 179 over) | R23 `make signoff` (R22 the same; R21: passes). R24 trial: 17.2 ps |
+| forward unit setup at SS, sign-off | at least 0 | -39.1 ps (output budget at spectrum_address[8]); -38.9 ps on the corner-turn read | R23 `make signoff`, commit 98c2b2f (R22 the same; R21 and R20: +3.1 ps). R24 trials on R22's layout: the landed ECO of commit 5436c12 -29.0 ps at the spectrum_done output (bank reads pass); with a second port clock pass, -56.2 ps at pixel_ready |
+| forward unit hold, sign-off | at least 0 | -4.3 ps at TT on pixel_data[10] | R23 `make signoff` (R22 the same; R21 and R20: +2.9 ps). R24 trials: landed ECO -1.9 ps at SS; -34.4 ps at FF after a second port clock pass |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 91.8 ps at SS (171 of 179 over) | R23 `make signoff` (R22 the same; R21: passes). R24 trials: landed ECO 118.0 ps (33 over); with a second port clock pass 17.2 ps |
 | forward unit register comparison with the RTL | pass | passes | R23 `make signoff` (R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -86.2 ps (missed), top -24.1 ps (forward unit's ECO views) | R23 `make signoff`, commit 98c2b2f (R22 the same; R21: forward unit -36.3 ps, before its pixel pins moved) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, LVS passes; DRC finds the forward unit's one M3 corner spacing | R23 `make signoff`, commit 98c2b2f (R21: DRC and LVS pass) |
@@ -138,7 +141,9 @@ utilizations give is 554.04 x 369.36 um.
   (runs/r24_clock_steps.rst). The ECO's own repair and routing move the
   clock arrivals that its port clock step measures beforehand (R22: the mean
   from 420 to 359 ps at SS), so the first pass alone does not hold the port
-  registers.
+  registers: the landed ECO, run on R22's layout, ended at setup -29.0 ps,
+  hold -1.9 ps and port skew 118.0 ps, with the bank reads met and routing
+  clean.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is 412 ps (engine) and 525 ps
