@@ -198,3 +198,5 @@ port buffers, which the first pass feeds from ``clkbuf_0_core_clk_regs`` on
 the routed database's arrivals, come out up to 118 ps late after the ECO's
 repair and routing: the first pass alone does not hold them, as the probes
 above predicted.
+
+.. image:: images/r24_forward_unit_landed_eco.png
