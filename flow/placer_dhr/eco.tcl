@@ -87,6 +87,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 # cells move and the routing of their neighbours stands.
 set locked {}
 set changed_cells 0
+set changed_names {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
@@ -96,6 +97,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   } else {
     incr changed_cells
+    lappend changed_names $name
   }
 }
 detailed_placement
@@ -116,6 +118,51 @@ dict for {name pins} [net_pins $block] {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# NEIGHBOURS OF THE CHANGED CELLS
+# A new or moved cell can take the access point that a neighbour's routed pin
+# used, and the router then stops on that pin (DRT-1231, R38). The nets on
+# every cell within a micron across or a row above and below a changed cell
+# therefore lose their wires too, so that the router reaches those pins
+# afresh.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_x [$block micronsToDbu 1.0]
+set rows {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || ![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] $inst
+}
+set neighbour_nets {}
+foreach name $changed_names {
+  set box [[$block findInst $name] getBBox]
+  set x_low [expr {[$box xMin] - $reach_x}]
+  set x_high [expr {[$box xMax] + $reach_x}]
+  set first_row [expr {[$box yMin] / $row_height - 1}]
+  set last_row [expr {([$box yMax] - 1) / $row_height + 1}]
+  for {set row $first_row} {$row <= $last_row} {incr row} {
+    if {![dict exists $rows $row]} continue
+    foreach inst [dict get $rows $row] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x_low || [$other xMin] > $x_high} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set neighbour_nets [$net getName] $net
+      }
+    }
+  }
+}
+set neighbour_wires 0
+dict for {name net} $neighbour_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr neighbour_wires
+  }
+}
+utl::info FLW 1035 "$neighbour_wires routed nets on cells beside the changed ones lose their wires."
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -125,55 +172,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1030 "$changed_cells cells new or changed by the repair, [llength $locked] kept in place; $unrouted nets to route."
 
-# DETAILED ROUTING
-# The router can stop on a pin without an access point on a net that the
-# repair did not touch (DRT-1231, seen on ASAP7 blocks). That net's wires go
-# as well and the router runs again.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || $attempt == 3} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set term [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
-    set wire [[$term getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::warn FLW 1031 "No access point at $pin: net [[$term getNet] getName] routed again."
-  }
-}
-
-# ANTENNAS
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-
-# ROUTING CHECKS
-# The variant stands only with clean routing.
-set channel [open $drc_report]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
-set routed [design_is_routed -verbose]
-utl::info FLW 1032 "ECO routing: $violations DRC violations, $antenna_nets antenna nets, [expr {$routed ? "every net routed" : "nets unrouted"}]."
-if {$violations || $antenna_nets || !$routed} {
-  utl::error FLW 1033 "The ECO's routing is not clean."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The router keeps its own copy of the design after a failed run, so a second
+# run in the same session starts from the failed one's partial routes (R38:
+# 267 violations left after 50 passes). A route that stops on a pin therefore
+# ends the session, and the make target routes again in a new one from the
+# database written here.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
+source [file join $flow_dir eco_route.tcl]
