@@ -105,6 +105,48 @@ if {[info exists ::env(SRAM_CLOCK_REPEAT)] && $::env(SRAM_CLOCK_REPEAT) ne ""} {
   set repeat_distance [expr {$::env(SRAM_CLOCK_REPEAT) * $dbu}]
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder hangs a register that forms a cluster of its own straight
+# on the branch net above the leaves, which then sees that net's slew (R38
+# forward unit: 121.75 ps at TT against 60 ps, on a net that drives ten leaf
+# buffers). Each such register takes its clock from the nearest leaf buffer
+# on the same net instead, one buffer later, as its neighbours do.
+set moved_registers {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
+  set leaves {}
+  set registers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$inst eq $driver || ![$term isInputSignal]} continue
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+      lappend registers $term
+    }
+  }
+  if {![llength $leaves] || ![llength $registers]} continue
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect [output_net $best]
+    lappend moved_registers "[[$term getInst] getName] to [$best getName]"
+  }
+}
+if {[llength $moved_registers]} {
+  utl::info FLW 1036 "[llength $moved_registers] registers on tree branch nets moved to a leaf: [join $moved_registers {, }]."
+}
+
 # PLANNED TREES
 # Levels that place their clock gates (CLOCK_GATE_DRIVER) trim the trees and
 # clock their SRAMs by arrival, on placement parasitics at SS.
