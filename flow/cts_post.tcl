@@ -147,6 +147,58 @@ if {[llength $moved_registers]} {
   utl::info FLW 1036 "[llength $moved_registers] registers on tree branch nets moved to a leaf: [join $moved_registers {, }]."
 }
 
+# LEAF BUFFERS AT THEIR REGISTERS
+# The top's fixed tree levels leave the small gated trees' last buffers on
+# the branch points, up to 50 um from the registers that they drive, and
+# their wires slewed those clock pins to 86.3 ps at TT against 60 ps (R38
+# top, spectrum write registers). A tree buffer that drives registers only
+# moves to their centroid, with its dummy loads, when that lies more than
+# CLOCK_LEAF_OFFSET um away. Its single input wire grows by as much as its
+# output wire shrinks.
+if {[info exists ::env(CLOCK_LEAF_OFFSET)]} {
+  set leaf_offset [expr {$::env(CLOCK_LEAF_OFFSET) * $dbu}]
+  set moved_leaves {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
+    set registers {}
+    set dummies {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {$inst eq $driver || ![$term isInputSignal]} continue
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+      } else {
+        set registers {}
+        break
+      }
+    }
+    if {![llength $registers]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    lassign [$driver getLocation] x y
+    set offset [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$offset <= $leaf_offset} continue
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation $centre_x $centre_y
+    }
+    lappend moved_leaves [format "%s %.1f um" [$driver getName] [expr {double($offset) / $dbu}]]
+  }
+  if {[llength $moved_leaves]} {
+    detailed_placement
+    utl::info FLW 1037 "[llength $moved_leaves] tree buffers moved to the registers that they drive: [join $moved_leaves {, }]."
+  }
+}
+
 # PLANNED TREES
 # Levels that place their clock gates (CLOCK_GATE_DRIVER) trim the trees and
 # clock their SRAMs by arrival, on placement parasitics at SS.

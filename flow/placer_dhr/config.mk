@@ -136,6 +136,11 @@ export PORT_CLOCK_LEAF_REPEATER = 20
 # which then drove 134 fF and clocked its registers 300 ps after the mean
 # (R38 top, global routing).
 export SRAM_CLOCK_REPEAT = 80
+# A tree buffer that drives registers only stands at their centroid when the
+# builder left it more than 20 um away (cts_post.tcl): the spectrum and
+# wavenumber write registers and the word-clock capture registers were
+# slewed to 60.6 to 86.3 ps at TT behind such buffers, against 60 ps (R38).
+export CLOCK_LEAF_OFFSET = 20
 # The partitions' clock pins get a tree of their own with a repeater every
 # 40 um, apart from the tree build, and the top's tree a delay chain at the
 # port (cts_pre.tcl, clock_align.tcl). The tree builder counts the clock
