@@ -48,6 +48,8 @@ proc output_net {inst} {
 # clock pin. The first repeater stands beside the tree buffer, so that the
 # branch's wire loads no tree net: hung on a gate's delay chain, an SRAM
 # branch without it made that gate's registers 20 ps later (R36 engine).
+# At a level that sets CLOCK_REPEATER_SPREAD (um), the first repeater stands
+# that far along the branch, at most half way.
 # Returns the new cells and the branch's length in dbu.
 proc sram_branch {block master inst tap repeat_distance index} {
   set pin [$inst findITerm clk]
@@ -64,8 +66,12 @@ proc sram_branch {block master inst tap repeat_distance index} {
   }
   set cells {}
   set source [output_net $tap]
+  set first_step 0
+  if {[info exists ::env(CLOCK_REPEATER_SPREAD)]} {
+    set first_step [expr {min($::env(CLOCK_REPEATER_SPREAD) * [$block getDbUnitsPerMicron], $distance / 2.0)}]
+  }
   for {set step 1} {$step <= $repeaters} {incr step} {
-    set along [expr {double($step - 1) / $repeaters * $distance}]
+    set along [expr {max($first_step, double($step - 1) / $repeaters * $distance)}]
     set across [expr {abs($px - $bx)}]
     if {$along <= $across} {
       set rx [expr {round($bx + ($px > $bx ? $along : -$along))}]

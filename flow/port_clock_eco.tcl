@@ -211,7 +211,10 @@ proc retap {input shift} {
 # that buffer and every leaf below it: the first pass left them 65 to 76 ps
 # after the mean where they had been 45 to 56 ps, the second moved them two
 # levels up, and their inputs slewed to 660 ps (R38 top, after the tree
-# build). A repeater that a later pass leaves without loads goes.
+# build). A repeater that a later pass leaves without loads goes. At a level
+# that sets CLOCK_REPEATER_SPREAD (um), the repeater stands that far along
+# the way to its leaf, at most half way, so that repeaters on one tap do not
+# draw their current from one stretch of rail.
 proc move_leaf {leaf_pin shift} {
   set input [get_pins -of_objects [$leaf_pin instance] -filter "direction == input"]
   set repeater_delay 0.0
@@ -238,7 +241,16 @@ proc move_leaf {leaf_pin shift} {
     set leaf_term [sta::sta_to_db_pin $input]
     $leaf_term disconnect
     $leaf_term connect $net
-    $repeater setLocation {*}[$tap_inst getLocation]
+    lassign [$tap_inst getLocation] x y
+    if {[info exists ::env(CLOCK_REPEATER_SPREAD)]} {
+      lassign [[sta::sta_to_db_inst [$leaf_pin instance]] getLocation] leaf_x leaf_y
+      set step [expr {min(round($::env(CLOCK_REPEATER_SPREAD) * [$block getDbUnitsPerMicron]),
+                          (abs($leaf_x - $x) + abs($leaf_y - $y)) / 2)}]
+      set across [expr {min($step, abs($leaf_x - $x))}]
+      set x [expr {$x + ($leaf_x > $x ? $across : -$across)}]
+      set y [expr {$y + ($leaf_y > $y ? $step - $across : $across - $step)}]
+    }
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     lappend ::clock_touched_nets [$net getName]
     set best "[$repeater getName]/Y"
