@@ -30,7 +30,7 @@ if {$failed} {
   }
   foreach {line pin} $pins {
     set split [string last / $pin]
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
