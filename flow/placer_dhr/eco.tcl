@@ -75,8 +75,17 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Hold is repaired with scan_en free, so that the scan paths of the shift
 # mode are covered too.
+#
+# Flat timing counts the result link's budget from the mean arrival of all
+# registers, the partitions' included, which at FF comes before the top's
+# own: after a repair on the views with the 12 ps margin, hold from
+# result_ready still missed by 1.3 ps at FF in flat timing (R41). That input
+# arrives 20 ps earlier for this repair only.
 unset_case_analysis [get_ports scan_en]
+set result_ready [get_ports result_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 $result_ready
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $result_ready
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
