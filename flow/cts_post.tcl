@@ -111,6 +111,30 @@ if {[info exists ::env(SRAM_CLOCK_REPEAT)] && $::env(SRAM_CLOCK_REPEAT) ne ""} {
   set repeat_distance [expr {$::env(SRAM_CLOCK_REPEAT) * $dbu}]
 }
 
+# Loads of a net that a tree buffer drives, by kind: tree buffers, dummy
+# loads, register clock pins and anything else. Empty for other nets.
+proc tree_loads {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+    return {}
+  }
+  set loads [dict create driver $driver buffers {} dummies {} registers {} others {}]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$inst eq $driver || ![$term isInputSignal]} continue
+    if {[string match clkbuf* [$inst getName]]} {
+      dict lappend loads buffers $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      dict lappend loads dummies $inst
+    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+      dict lappend loads registers $term
+    } else {
+      dict lappend loads others $term
+    }
+  }
+  return $loads
+}
+
 # REGISTERS ON BRANCH NETS
 # The tree builder hangs a register that forms a cluster of its own straight
 # on the branch net above the leaves, which then sees that net's slew (R38
@@ -119,21 +143,11 @@ if {[info exists ::env(SRAM_CLOCK_REPEAT)] && $::env(SRAM_CLOCK_REPEAT) ne ""} {
 # on the same net instead, one buffer later, as its neighbours do.
 set moved_registers {}
 foreach net [$block getNets] {
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
-  set leaves {}
-  set registers {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {$inst eq $driver || ![$term isInputSignal]} continue
-    if {[string match clkbuf* [$inst getName]]} {
-      lappend leaves $inst
-    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
-      lappend registers $term
-    }
-  }
-  if {![llength $leaves] || ![llength $registers]} continue
-  foreach term $registers {
+  set loads [tree_loads $net]
+  if {![dict size $loads]} continue
+  set leaves [dict get $loads buffers]
+  if {![llength $leaves]} continue
+  foreach term [dict get $loads registers] {
     lassign [[$term getInst] getLocation] x y
     set best ""
     foreach leaf $leaves {
@@ -165,36 +179,24 @@ if {[info exists ::env(CLOCK_LEAF_OFFSET)]} {
   set leaf_offset [expr {$::env(CLOCK_LEAF_OFFSET) * $dbu}]
   set moved_leaves {}
   foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} continue
-    set registers {}
-    set dummies {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      if {$inst eq $driver || ![$term isInputSignal]} continue
-      if {[string match clkload* [$inst getName]]} {
-        lappend dummies $inst
-      } elseif {[string match *DF* [[$inst getMaster] getName]]} {
-        lappend registers $inst
-      } else {
-        set registers {}
-        break
-      }
-    }
+    set loads [tree_loads $net]
+    if {![dict size $loads] || [llength [dict get $loads buffers]] || [llength [dict get $loads others]]} continue
+    set registers [dict get $loads registers]
     if {![llength $registers]} continue
     set sum_x 0
     set sum_y 0
-    foreach inst $registers {
-      lassign [$inst getLocation] x y
+    foreach term $registers {
+      lassign [[$term getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
     set centre_x [expr {$sum_x / [llength $registers]}]
     set centre_y [expr {$sum_y / [llength $registers]}]
+    set driver [dict get $loads driver]
     lassign [$driver getLocation] x y
     set offset [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
     if {$offset <= $leaf_offset} continue
-    foreach inst [list $driver {*}$dummies] {
+    foreach inst [list $driver {*}[dict get $loads dummies]] {
       $inst setLocation $centre_x $centre_y
     }
     lappend moved_leaves [format "%s %.1f um" [$driver getName] [expr {double($offset) / $dbu}]]
