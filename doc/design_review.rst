@@ -10,7 +10,12 @@ top's placement and first sign-off (R08, R13), and DR-20 at the top's sign-off
 (R20, R21), as was DR-29 (R23, R28). DR-21 to DR-28 come from the review of the partitions' clock trees
 (specification, section Partition clock trees), which was given only the
 requirements and the changed plan. Their fixes are the next step of the
-clock work and are not yet in the flow unless the row says so.
+clock work and are not yet in the flow unless the row says so. DR-30 to
+DR-34 come from the review of the tree steps of R42 to R44 (a register on a
+branch net moved to a leaf, the top's last tree buffers moved to their
+registers, the spread of the first clock repeaters), given only the
+requirements and the changed section Clock insertion to Partition clock
+trees.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +171,31 @@ clock work and are not yet in the flow unless the row says so.
      - medium
      - The dark flag is registered at capture. The sums of engines 1 to 3 are selected into local registers while the previous plane is squared, by a select bit that each engine decodes beside its capture registers, and engine 0 loads from its own. No cycle count or result changes.
      - bench, all 12 runs at the top (51,034 frame cycles), among them ``dark``; mutants at the top, two of them in the change, both caught; R32 trial of the top at the tree build (u_variance +116.6 ps, R25 -53.5 ps) and global routing; top sign-off slack (open)
+   * - DR-30
+     - The first repeaters are spread to keep one tap's repeaters off one stretch of rail, but at the top's worst VSS drop eight of the ten port-leaf repeaters go back beside their tap, and the two that move go the same way by the same 5 um, so they still share a rail.
+     - medium
+     - Open. The step is to go along the rows' free direction or away from the nearest macro edge, with an offset of its own for each repeater of one tap, and to check after legalization that no two repeaters of one tap share a rail stretch.
+     - R44 sign-off: VSS 2.152% at ``port_leaf_repeater_1`` (open)
+   * - DR-31
+     - A moved result-link leaf takes its clock through a repeater, about 19 ps at SS, so a branch chosen at the mean plus 35 ps would put its registers at the mean plus 54 ps, outside the 47.05 ps window.
+     - medium
+     - The port step chooses the tap earlier by the repeater's delay (20 ps at the top), and the specification now says so. Port skew is checked at every corner after the tree.
+     - R41 and R44 sign-off: port skew passes; R44 tree build: port registers -23.7 to +29.1 ps
+   * - DR-32
+     - As listed, a register re-hung from a branch net to a leaf moves one leaf stage later after the SRAM branches are set, and if it were an SRAM's earliest read register the SRAM's lead would grow from 20 to about 39 ps.
+     - low
+     - The re-hang runs straight after the tree build, ahead of the trims and the SRAM step, and the specification now says so.
+     - R42 tree build (FLW-1036 ahead of FLW-0967); forward unit sign-off passes every clock check
+   * - DR-33
+     - The section states the partitions' own insertion under 200 ps, and its own table gives 234 ps (engine) and 242 ps (forward unit).
+     - medium
+     - Open, as before: the 200 ps target is missed and stands in the pending list with its figure (R44 flat timing: 204.7 to 212.0 ps).
+     - flat timing (open)
+   * - DR-34
+     - The forward unit's insertion column sums to 274 ps, not 273 ps, and its mean of all registers (228 ps) lies below its earliest register (232 ps).
+     - low
+     - Open. The column is R36's and was not measured again; it is to be recomputed with the trims' own mean.
+     - none yet
 
 The review of the clock trees could not decide some cases from the plan, and
 they stay open with it: skew between SLVT partition trees and the top's RVT

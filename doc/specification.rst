@@ -598,6 +598,21 @@ registers. A chain of buffers between the port and that tree brings the mean
 arrival at the top's registers to the partitions' registers at SS. The
 result-link registers then move to a branch within 35 ps of that mean.
 
+The top fixes its tree builder's first four levels, so in the small gated
+trees (the spectrum and wavenumber write registers, the variance unit's
+capture registers) the last buffers stay on the H-tree's branch points, up
+to 60 um from the registers that they drive. Such a buffer moves to the
+centroid of its registers when it stands more than 20 um away, with its
+dummy loads. Every moved result-link leaf and every SRAM branch takes its
+clock through a repeater, so that its wire loads no tree net. The port step
+chooses a leaf's tap earlier by the repeater's delay, 20 ps at SS. The first
+repeater stands 5 um along the way rather than beside its tap, so that the
+repeaters of one tap do not share one stretch of rail. The step goes across
+first, so where that point lies inside a macro the legalizer puts the
+repeater back beside its tap: eight of the ten port-leaf repeaters stay at
+the row end beside a spectrum SRAM (R44), where the top's worst VSS drop
+lies.
+
 Partition clock trees
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -615,6 +630,12 @@ instead:
   so that every tree starts at the pin. Each gate drives its tree through a
   BUFx12f beside it, since an ICGx1 on the wire to its tree's first branch
   took 106 ps with a 214 ps slew.
+- A register that forms a cluster of its own is hung by the tree builder
+  straight on the branch net above the leaves, where it sees that net's
+  slew. Straight after the build, ahead of every trim and of the SRAM
+  branches, it takes its clock from the nearest leaf buffer on the same net,
+  one buffer later, as its neighbours do (R38: one register of the forward
+  unit's datapath gate at 121.75 ps of clock slew at TT).
 - The tree builder still takes the gates' clock pins as sinks of a tree of
   their own, two buffer levels in the engine and three in the forward unit,
   which every gated register waited for (36 and 55 ps in R26). After the
