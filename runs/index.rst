@@ -604,6 +604,42 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - not run
      - 
+   * - R41
+     - placer_dhr
+     - ECO of R38's routed top (base variant of commit 9bbfbf7) at commit 8e1ef92, routed in a new session after the router stopped on a pin; the command's sign-off of variant eco (SIGNOFF FAIL on the stale DRC row, open: slack, clocks, ir, levels)
+     - -9.9
+     - -51.7
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,041.8
+   * - R42
+     - forward_unit
+     - R38's placement from its tree build at commit 0aa6cef (register on a branch net moved to a leaf) through its ECO and the command's sign-off
+     - +4.3
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 8,380.3
+   * - R43
+     - placer_dhr
+     - trial of commit 4663875's leaf buffers at their registers on R38's top placement at four threads: global routing (stage report; worst register clock slew at TT after the tree build 29.0 ps by a probe, against 85.3 ps)
+     - -2.9
+     - -2.9
+     - +22.7
+     - 0
+     - not run
+     - 
+   * - R44
+     - placer_dhr
+     - R38's top placement from its tree build at commit 9534327, ECO at commit cda15e8, on R38's partitions; the command's sign-off of variant eco
+     - -0.2
+     - -0.2
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 4,145.1
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on, and the forward unit's has packed delay lines (commit
@@ -616,4 +652,4 @@ ea8889a) in R32 and from R38 on.
 Reports of R23 for the hand-off: `flat timing <r23_flat_timing_report.rst>`_
 and `static IR <r23_ir_report.rst>`_. Records of this series: `R25
 <r25_make_signoff.rst>`_, `R26 <r26_partition_clock_trees.rst>`_, `R28 <r28_top_flow.rst>`_, `R29
-<r29_flat_capture.rst>`_, `R30 <r30_forward_eco_drc.rst>`_, `R31 <r31_make_signoff.rst>`_, `R32 <r32_variance_load.rst>`_, `R33 <r33_pass_controls.rst>`_, `R34 <r34_eco_incremental_route.rst>`_, `R36 <r36_clock_insertion.rst>`_, `R38 <r38_make_signoff.rst>`_, `R40 <r40_top_clock_branches.rst>`_.
+<r29_flat_capture.rst>`_, `R30 <r30_forward_eco_drc.rst>`_, `R31 <r31_make_signoff.rst>`_, `R32 <r32_variance_load.rst>`_, `R33 <r33_pass_controls.rst>`_, `R34 <r34_eco_incremental_route.rst>`_, `R36 <r36_clock_insertion.rst>`_, `R38 <r38_make_signoff.rst>`_, `R40 <r40_top_clock_branches.rst>`_, `R41 <r41_top_eco_route.rst>`_, `R42 <r42_forward_branch_register.rst>`_, `R43 <r43_top_clock_leaves.rst>`_, `R44 <r44_top_from_tree.rst>`_.

@@ -1,31 +1,31 @@
 name,figure,value
 forward_unit,bench_frame_cycles,51034
-forward_unit,cell_area_um2,8381.95
+forward_unit,cell_area_um2,8380.28
 forward_unit,core_area_um2,38725.6
 forward_unit,die_area_um2,39610.9
 forward_unit,excepted_endpoints,0
 forward_unit,exceptions,4
-forward_unit,hold_slack_ns,0.003421
+forward_unit,hold_slack_ns,0.002817
 forward_unit,period_ns,0.941
-forward_unit,power_mw,49.5944
-forward_unit,setup_slack_ns,0.002854
+forward_unit,power_mw,49.5804
+forward_unit,setup_slack_ns,0.00434
 forward_unit,synth_cells,55885
 forward_unit,timed_endpoints,31504
-forward_unit,wire_length_um,302465
+forward_unit,wire_length_um,302407
 placer_dhr,bench_frame_cycles,51034
-placer_dhr,cell_area_um2,3873.67
+placer_dhr,cell_area_um2,4145.12
 placer_dhr,core_area_um2,202650
 placer_dhr,die_area_um2,204640
 placer_dhr,excepted_endpoints,202
 placer_dhr,exceptions,22
-placer_dhr,hold_slack_ns,-0.018483
+placer_dhr,hold_slack_ns,0.006068
 placer_dhr,max_delays_ns,0.941
 placer_dhr,period_ns,0.941
-placer_dhr,power_mw,260.499
-placer_dhr,setup_slack_ns,-0.030679
-placer_dhr,synth_cells,21029
-placer_dhr,timed_endpoints,18165
-placer_dhr,wire_length_um,439545
+placer_dhr,power_mw,253.066
+placer_dhr,setup_slack_ns,-0.000188
+placer_dhr,synth_cells,21237
+placer_dhr,timed_endpoints,18541
+placer_dhr,wire_length_um,453037
 plane_engine,bench_frame_cycles,51034
 plane_engine,cell_area_um2,4575.89
 plane_engine,core_area_um2,20518.7

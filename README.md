@@ -10,40 +10,42 @@ their exact normalized variance. One result record per frame leaves on a
 forward-unit partition, four copies of a plane-engine partition, 40 SRAMs and
 a PHY black box.
 
-![placer_dhr routed, run R38 (base variant at commit 9bbfbf7, before its ECO)](runs/images/r38_placer_dhr_final.png)
+![placer_dhr routed with its ECO, run R44 (commit cda15e8)](runs/images/r44_placer_dhr_eco.png)
 
 **Status: not signed off, and release 1.0 has not been made.** The last
-`make signoff` is R38 (commit aa7765a, runs/r38_make_signoff.rst), from a
-clean clone beside the locked limits. The plane engine gives SIGNOFF PASS
-(setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps). The forward unit
-meets setup (+2.9 ps) and hold (+3.4 ps at FF) after its ECO, with port skew
-25.0 ps, and gives SIGNOFF OPEN on one clock pin's slew (121.75 ps at TT
-against 60 ps); its first sign-off failed on its stale setup row alone, which
-commit 95d14c9 removed. R38's top came out of its tree build with the
-result link's port registers from -139.0 to +29.8 ps off the mean and out
-of global routing at -73.3 ps; R40 traced that to wires hung straight on
-tree buffers, and the top was built again from its tree build at commit
-9bbfbf7 in R38's folder. The command's sign-off of that top as routed,
-before its ECO (variant base), finds setup -12.5 ps at SS in the
-golden-section controller, hold -18.1 ps at FF on a scan input, clock slew
-86.3 ps at TT and IR 2.106% (VDD) and 2.002% (VSS), all in pending rows;
-port skew, LVS, the VDDA grid and drop, routing, crossings, the slew limits
-and the partitions' views pass. The top's ECO, whose variant
-stands as its layout, stopped on its own routing check with 267 violations
-left by its incremental routing (171 cells changed), so there is no ECO
-variant and no sign-off of it.
+whole `make signoff` is R38 (commit aa7765a, runs/r38_make_signoff.rst),
+from a clean clone beside the locked limits; its plane engine gives SIGNOFF
+PASS (setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps). R41 to R44
+then built the forward unit and the top again on R38's databases, each from
+the stage that the change concerns, with the make targets' own commands in
+build folders of their own:
+
+- R42 (commit 0aa6cef): the forward unit from its tree build. The register
+  that R38's tree build hung on a branch net now takes its clock from a
+  leaf, and every clock check passes. The command gives SIGNOFF PASS (28 groups; setup +4.3 ps, hold +2.8 ps at FF, port skew 26.2 ps), after its stale clock row was removed.
+- R41 (commit 8e1ef92): the top's ECO on R38's routed top now routes clean,
+  in a new session after the router stops on a pin. The command's sign-off
+  of its variant finds setup -9.9 ps at SS from `result_ready`, clock slew
+  87.0 ps at TT and IR over, with hold, port skew, DRC, LVS and routing
+  passing.
+- R43 and R44 (commit cda15e8): the top from its tree build on R38's
+  placement and partitions, with each last tree buffer that drives registers
+  only moved to them. Every clock check passes (R41: 37 pins over 60 ps of
+  slew at TT), and the ECO routes clean. The command finds setup -0.19 ps
+  at SS on one endpoint of the golden-section product and VSS 2.15% in the
+  strip against 2%; hold, port skew and VDD pass. Its sign-off gives SIGNOFF OPEN, 26 groups passed, DRC and LVS among them; open: slack, ir and levels, the last because R44 stands on R38's forward unit.
 
 The partitions' own clock insertion stays over the specification's 200 ps
-(flat timing of R38's routed top: own insertion 204.7 to 204.8 ps in the
-engines and 212.0 ps in the forward unit). The top's figures below are R38's
-unless a row names another run; R23 (commit 98c2b2f, 5 hours 14 minutes) is
-the last run before R38 that reached the top's sign-off.
+(flat timing of R44: 204.7 to 204.8 ps in the engines and 212.0 ps in the
+forward unit), and the station and engine boundary registers spread
+121.3 ps at SS against 30 ps (R41: 97.1 ps). The figures below are R38's for the engine, R42's for
+the forward unit and R44's for the top unless a row names another run.
 
 The PHY's VDD comes across its halo from the core grid, so that M8 and M9
-over it carry only VDDA and VSS (commit f64b6ee). R38 routed the top with
-it, and the command's IR puts the worst VDD drop in the strip, not at the
-PHY; the project's check of M8 and M9 over the PHY had not run on R38's
-routed layout at this record (R25's placed top passes it). RTL
+over it carry only VDDA and VSS (commit f64b6ee). The command's IR puts the
+worst drop in the strip, not at the PHY, and the project's checks of M8 and
+M9 over the PHY's footprint and halo and of signal wires over it pass on
+R41's routed top. RTL
 changes after the freeze are listed below. Layout figures come from the runs
 named (runs/index.rst), function figures from the CI run named in the table.
 
@@ -57,26 +59,27 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.9%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 9ca27dc (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R38 `make signoff`, commit aa7765a (R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
-| forward unit setup at SS, sign-off | at least 0 | +2.9 ps into FFT stage 0's multiplier; output setup +20.9 ps | R38 `make signoff`, commit aa7765a, sign-off at commit 95d14c9 (R25: -24.4 ps inside FFT stage 3's multiplier; R23: -39.1 ps) |
-| forward unit hold, sign-off | at least 0 | +3.4 ps at FF (pixel_data[0]), +19.4 ps at TT, +31.6 ps at SS | R38, as above (R25: +4.0 ps; R23: -4.3 ps at TT) |
-| forward unit port registers near the mean clock arrival | at most 47 ps | 25.0 ps | R38, as above (R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
-| forward unit clock slew | at most 60 ps | 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net | R38, as above |
-| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: clocks (the slew above) | R38, sign-off at commit 95d14c9 |
-| forward unit register comparison with the RTL | pass | passes | R38, as above (R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
+| forward unit setup at SS, sign-off | at least 0 | +4.3 ps into FFT stage 2's multiplier | R42, commit 0aa6cef, on R38's placement (R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
+| forward unit hold, sign-off | at least 0 | +2.8 ps at FF (core_rst_n into the reset register), +19.7 ps at TT, +30.4 ps at SS | R42, as above (R38: +3.4 ps at FF; R23: -4.3 ps at TT) |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 26.2 ps | R42, as above (R38: 25.0 ps; R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
+| forward unit clock slew | at most 60 ps | passes on every clock pin | R42, as above (R38: 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net) |
+| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | R42, as above (R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
+| forward unit register comparison with the RTL | pass | passes | R42, as above (R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R38 `make signoff`, commit aa7765a (R31 the same for the partitions; R25: top +13.1 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations, GDS merged, LVS passes; the command's DRC had not reported at this record | R38, the top built again from its tree build at commit 9bbfbf7, variant base (before its ECO) (R23: DRC found the forward unit's M3 corner spacing) |
-| top setup and hold, final (sign-off) | at least 0 | setup -12.5 ps at SS (golden-section controller, 4 endpoints); hold -18.1 ps at FF and -4.8 ps at TT from result_data[35] into a scan input | R38, the top built again from its tree build at commit 9bbfbf7, variant base (before its ECO); the ECO stopped on 267 routing violations (R23: setup -30.7 ps in u_variance, hold -18.5 ps at FF from result_ready) |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,297 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R23 `make signoff` (R21, R20, R17 the same) |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS, TT and FF (controls +115.7 ps at SS); spread 96.9 ps at SS, 76.7 ps at TT, 61.9 ps at FF; hold from result_ready -6.6 ps at SS, -22.3 ps at TT; 16 of 89 items fail | R38, the top built again from its tree build at commit 9bbfbf7, variant base (before its ECO), `scripts/flat_timing.py` (R23: controls -107.8 ps, spread 95.7 ps, 11 of 42 items fail) |
-| top port registers near the mean clock arrival | at most 47 ps | passes; -27.9 to +29.7 ps from the mean after the tree build | R38, the top built again from its tree build at commit 9bbfbf7, variant base (before its ECO); R40 (R38's own tree: -139.0 to +29.8 ps; R23: 72.6 ps) |
-| top setup and hold at SS, global routing | at least 0, no overflow | setup +0.6 ps, hold +13.3 ps in the stage report, overflow 0, no slew miss | R38's top again from its tree build at commit 9bbfbf7 (R38's own tree: -73.3 ps; R23: +0.5 ps and +11.4 ps) |
+| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO, GDS merged; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R44, commit cda15e8, ECO variant (R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
+| top setup and hold, final (sign-off) | at least 0 | setup -0.19 ps at SS on one endpoint (`u_controller/u_golden/bracket_width[11]` into `rho_low_product[23]`); hold +6.1 ps at FF, +21.2 ps at TT, +36.0 ps at SS | R44, ECO variant (R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R44, ECO variant (R41 the same; R23: 25,297 flops) |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS, TT and FF (controls +125.8 ps at SS); setup -0.2 ps as at sign-off; hold from result_ready -16.4 ps at FF and -2.2 ps at TT; spread 121.3 ps at SS, 99.3 ps at TT, 81.9 ps at FF; capture-cycle hold -5.0 ps at FF; 14 of 89 items fail | R44, ECO variant, `scripts/flat_timing.py` (R41: 11 of 89, spread 97.1 ps at SS, hold -1.3 ps at FF; R38 base variant: 16 of 89; R23: controls -107.8 ps) |
+| top port registers near the mean clock arrival | at most 47 ps | passes; -23.7 to +29.1 ps from the mean after the tree build | R44, ECO variant (R38's own tree: -139.0 to +29.8 ps; R23: 72.6 ps) |
+| top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
-| exact-current IR, partitions at workload power | 1% each | engine 0.81% / 0.84%, forward 0.89% / 0.92% (VDD / VSS) | R23 `make signoff` (R21: forward 0.91% / 0.94%) |
-| top IR drop, sign-off (command's currents) | 2% | VDD 2.106% and VSS 2.002% in the strip's clock buffers; VDDA passes | R38, the top built again from its tree build at commit 9bbfbf7, variant base (before its ECO) (R23: VDD 3.35% at the PHY) |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.68%, VSS 1.63%, VDDA 0.31%; summed VDD 1.83%, VSS 1.70%; passes | R23 `make signoff` (R21: VDD 1.11%, VSS 1.41%) |
+| exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.05% / 1.01% (VDD / VSS), the forward unit over | R41 on R38's partitions, R42 the same for the forward unit (R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
+| top clock slew | at most 60 ps | passes on every clock pin | R44, ECO variant (R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
+| top IR drop, sign-off (command's currents) | 2% | VDD 1.871% passes; VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; VDDA passes | R44, ECO variant (R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R44, ECO variant, `scripts/ir_exact.py`, on R38's partitions (R41: VDD 2.40%, VSS 2.20%; R23: VDD 1.68%, VSS 1.63%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
-| partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 212.0 ps | R38 flat timing of the routed top, base variant at commit 9bbfbf7 (R31's final layout checks: 252.4 and 273.4 ps from core_clk; R23: 412.4 and 524.7 ps own insertion) |
+| partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 211.9 ps | R41 flat timing of R38's routed top with its ECO (R23: 412.4 and 524.7 ps own insertion) |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7%, top 18.0% | R10, top R20 |
 | engine utilization, start | 52% | 51.9% (52.8% final) | R10 |
 | forward unit utilization, start | 50% | 49.9% (51.3% final) | R10 |
@@ -113,50 +116,53 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top (R38, base variant at commit 9bbfbf7, before its ECO). Setup misses by
-  12.5 ps at SS on 4 endpoints of a product in the golden-section controller
-  (`bracket_width[6]` into `rho_low_product[18]`). Hold misses by 18.1 ps at
-  FF from `u_result/result_data[35]` into a scan input, and by up to 4.4 ps
-  on four more paths. 37 clock pins of the spectrum write registers exceed
-  60 ps of clock slew at TT (86.3 ps; R23: 111.2 ps). Port skew, the slew
-  and capacitance limits, LVS, the VDDA grid and IR, crossings, routing and
-  the partitions' views pass. The top's ECO stopped with 267
-  routing violations left (below), so its variant was not signed off. Flat timing of the base layout
-  fails 16 of 89 items: setup -12.5 ps as above; hold -6.6 ps at SS and
-  -22.3 ps at TT from `result_ready` into the result registers, which timing
-  on the partitions' views does not show, and -30.8 ps at FF from
-  `scan_in[12]` (-1.3 ps on the views); the station and engine spread (96.9 ps at SS, 61.9 ps at FF,
-  against 30 ps); the partitions' own insertion (204.7 to 212.0 ps); and
-  -4.6 ps of hold at FF in the capture cycle at the read pointer's
-  synchronizer. The pass controls now pass (+115.7 ps; R23: -107.8 ps).
-- The top's clock tree. R38's own top came out of its tree build with the
-  result link's port registers from -139.0 to +29.8 ps off the mean and
-  leaf inputs slewed to 660 ps, and out of global routing at -73.3 ps: the
-  port step hung the late leaves' wires straight on a tree buffer, and eight
-  SRAM clock branches hung 6 to 104 um of wire each on one third-level
-  buffer (134.1 fF). Commit 9bbfbf7 gives each such wire a repeater beside
-  its tap (R40, runs/r40_top_clock_branches.rst: -27.9 to +29.7 ps and
-  +0.6 ps at global routing on the same placement), and R38's top was built
-  again from its tree build with it. The tree builder's own third-level
-  buffers still drive up to 21 loads over about 120 by 60 um.
-- The PHY's VDD pins are M6 bars at its east edge, fed across the halo from
-  the core grid (commit f64b6ee), in place of R23's core M8 straps over the
-  PHY's east band. The command's IR of R38's routed top finds the worst VDD drop in the strip's clock buffers (2.106%, 14.7 mV), no longer at the PHY (R23: 3.35% at the PHY), and VDDA passes. The checks of M8 and M9 over the PHY cover its
-  whole footprint and halo; they fail on R23's layout.
-- Forward unit (R38). SIGNOFF OPEN on one clock pin: the tree build hung
-  `u_mixer.u_multiplier.high[2][15]` on the datapath gate's second-level
-  net, which also drives ten leaf buffers, and its clock slews to 121.75 ps
-  at TT against 60 ps. Setup (+2.9 ps), hold (+3.4 ps at FF), port skew
-  (25.0 ps), the corner-turn bank reads, the output budgets, routing and DRC
-  pass. The tightest paths are the FFT multipliers', launched on the stage
-  gates' trees behind delay buffers and captured on the datapath gate's: at
-  global routing FFT stage 1's operand register launched 52 ps after the
-  multiplier register that captured it, and the ECO advanced three stage
-  gates by one or two delay buffers (setup -18.1 ps before the ECO).
+- Top (R44, ECO variant, on R38's placement and partitions). Setup misses
+  by 0.19 ps at SS on one endpoint of the golden-section product
+  (`bracket_width[11]` into `rho_low_product[23]`); hold, port skew, every
+  clock check, LVS, routing, crossings, the slew and capacitance limits and
+  VDD pass. VSS drops 2.152% at the west end of the rows beside a spectrum
+  SRAM, where the tree buffer `clkbuf_2_3_1_core_clk_regs`, eight port-leaf
+  repeaters and an SRAM clock buffer stand within 2 um; commit 9534327's
+  spread of the first repeaters put them back there, since 5 um across lay
+  inside the SRAM (runs/r44_top_from_tree.rst). R41, the same ECO on R38's
+  own tree, missed setup by 9.9 ps from `result_ready` through seven hold
+  buffers.
+- Flat timing of R44 fails 14 of 89 items: setup -0.2 ps as above; hold
+  from `result_ready` -16.4 ps at FF and -2.2 ps at TT, which the views do
+  not show, although the ECO repairs that input 20 ps earlier; the station
+  and engine spread (121.3 ps at SS, 81.9 ps at FF, against 30 ps; R41:
+  97.1 ps at SS); the partitions' own insertion (204.7 to 212.0 ps); and
+  -5.0 ps of hold at FF in the capture cycle at the read pointer's
+  synchronizer, which no flow step repairs. The spread grew between R41 and
+  R44 while the top's mean arrival after the tree build stayed within
+  1.7 ps, and the cause is not traced.
+- The top's clock tree. Commit 9bbfbf7 gives each moved result-link leaf
+  and each SRAM branch a repeater beside its tap (R40), and R43 moves each
+  last tree buffer that drives registers only to them, which took the
+  worst clock slew at TT from 85.3 to 29.0 ps after the tree build. The
+  tree builder's own third-level buffers still drive up to 21 loads over
+  about 120 by 60 um.
+- The top's ECO routes only the nets that it changed and the nets of their
+  neighbours. The router can stop on a pin that the repair did not touch
+  (DRT-1231, R38 and R41), and it must then run again in a new session,
+  since a second run in the same session starts from the first one's
+  partial routes. In R41 the third session routed clean; in R44 the first.
+- The project's exact-current IR finds the forward unit of R38 and R42 at
+  1.05% (VDD) and 1.01% (VSS) against its 1%, and the top at VDD 2.10% and VSS 2.38% against its 2% (R44), at the same row end as the command's worst drop; the sums over the levels and VDDA pass.
+  The command passes the forward unit at 0.85%.
+- Forward unit (R42, on R38's placement). The tree step now moves the
+  register that the tree builder hung on a branch net to a leaf, and every
+  clock check passes. The command gives SIGNOFF PASS. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.05% (VDD) against its 1%. The tightest paths are the FFT
+  multipliers', launched on the stage gates' trees behind delay buffers and
+  captured on the datapath gate's, and the ECO advances three stage gates by
+  one or two delay buffers (setup -19.0 ps before the ECO, +4.3 ps after).
+- No `make signoff` of one commit has run since R38. R41 to R44 rebuilt the
+  forward unit and the top from the stages that their changes concern, on
+  R38's databases; the top of R44 stands on R38's forward unit, not R42's.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is over the specification's
-  200 ps: flat timing of R38's routed top gives 204.7 to 204.8 ps in the engines and 212.0 ps in the forward unit (R23: 412.4 and 524.7 ps). The last tree level
+  200 ps: flat timing of R44 gives 204.7 to 204.8 ps in the engines and 212.0 ps in the forward unit (R23: 412.4 and 524.7 ps). The last tree level
   and its leaves (about 95 ps in the engine) and the gate with its driver
   are the largest terms. Three attempts have missed the target: the planned
   trees of R26, R36's trees without the tree builder's buffers ahead of the
@@ -172,7 +178,7 @@ utilizations give is 554.04 x 369.36 um.
 - On the machine of R38 the partitions ran from RTL through sign-off in
   2 hours 42 minutes (04:31 to 07:13), the forward unit's detailed routing in
   33 minutes and its ECO in 56 (R31, on the former machine: 1 hour 48
-  minutes for the forward unit's detailed routing alone). The top then took 14 minutes to placement, 12 to global routing and 59 to detailed routing.
+  minutes for the forward unit's detailed routing alone). The top then took 14 minutes to placement, 12 to global routing and 59 to detailed routing. With three runs side by side (R41, R42, R44) the top's detailed routing took 70 minutes, its ECO 1 hour 34 minutes and its sign-off at `-j 8` 54 minutes; memory peaked at 46 of 47 GB, and the kernel ended one of the forward unit's detailed routes (18.6 GB), which then ran again.
 - The partitions' planned clock trees (R26) were reviewed against the
   requirements (doc/design_review.rst, DR-21 to DR-28). The review finds the
   200 ps insertion still missed by the plan's own sums, and a risk to the
@@ -180,14 +186,22 @@ utilizations give is 554.04 x 369.36 um.
   in part (R36) and the others are open.
 - The top repairs in its own hooks instead of renaming the flow's
   `repair_timing_helper`, applies sign-off's crossing bounds in the flow,
-  and has an ECO stage whose variant stands as its layout. Its ECO ran to its end on a real top first in R39, a trial on R38's final partition views: 90 cells changed, its routing clean, setup from -56.9 ps to -13.8 ps and hold from -12.0 ps to +25.5 ps (runs/r38_make_signoff.rst). On R38's rebuilt top its repair changed 171 cells and its incremental routing stopped at 267 violations (shorts and spacing on M1 to M6, unchanged over its last 50 passes), so the stage failed its own check. The
+  and has an ECO stage whose variant stands as its layout (R41 and R44
+route it clean; R38's stopped on 267 violations after a second route in
+one session). The
   variance unit's registers of R32 (DR-29) assume, as the specification's
   pass sequence gives, that no sums are captured while planes are loaded,
   which no assertion checks.
 - The partitions' timing views carry their OCV, tables over the input slew
   and the clock pin's slew (R33), and the top's constraints derate the
   views' arcs by 10% on the early side, since the views give each
-  clock-to-output arc its latest path. On R38's routed top, flat timing and timing on the views agree on the setup miss, but flat timing finds hold misses from `result_ready` at SS and TT that the views do not show.
+  clock-to-output arc its latest path. On R44's routed top, flat timing and
+timing on the views agree on the setup miss, but flat timing finds hold
+misses from `result_ready` at FF and TT that the views do not show. Flat
+timing counts the result link's budget from the register nearest the mean
+of all registers, the partitions' included (an engine or forward-unit
+register), and the views from the top's own (`u_result/result_data[45]` in
+R41).
 
 ## Layout
 
