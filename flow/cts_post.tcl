@@ -48,6 +48,8 @@ proc output_net {inst} {
 # clock pin. The first repeater stands beside the tree buffer, so that the
 # branch's wire loads no tree net: hung on a gate's delay chain, an SRAM
 # branch without it made that gate's registers 20 ps later (R36 engine).
+# At a level that sets CLOCK_REPEATER_SPREAD (um), the first repeater stands
+# that far along the branch, at most half way.
 # Returns the new cells and the branch's length in dbu.
 proc sram_branch {block master inst tap repeat_distance index} {
   set pin [$inst findITerm clk]
@@ -64,8 +66,12 @@ proc sram_branch {block master inst tap repeat_distance index} {
   }
   set cells {}
   set source [output_net $tap]
+  set first_step 0
+  if {[info exists ::env(CLOCK_REPEATER_SPREAD)]} {
+    set first_step [expr {min($::env(CLOCK_REPEATER_SPREAD) * [$block getDbUnitsPerMicron], $distance / 2.0)}]
+  }
   for {set step 1} {$step <= $repeaters} {incr step} {
-    set along [expr {double($step - 1) / $repeaters * $distance}]
+    set along [expr {max($first_step, double($step - 1) / $repeaters * $distance)}]
     set across [expr {abs($px - $bx)}]
     if {$along <= $across} {
       set rx [expr {round($bx + ($px > $bx ? $along : -$along))}]
@@ -103,6 +109,102 @@ proc sram_branch {block master inst tap repeat_distance index} {
 set repeat_distance 0
 if {[info exists ::env(SRAM_CLOCK_REPEAT)] && $::env(SRAM_CLOCK_REPEAT) ne ""} {
   set repeat_distance [expr {$::env(SRAM_CLOCK_REPEAT) * $dbu}]
+}
+
+# Loads of a net that a tree buffer drives, by kind: tree buffers, dummy
+# loads, register clock pins and anything else. Empty for other nets.
+proc tree_loads {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} {
+    return {}
+  }
+  set loads [dict create driver $driver buffers {} dummies {} registers {} others {}]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {$inst eq $driver || ![$term isInputSignal]} continue
+    if {[string match clkbuf* [$inst getName]]} {
+      dict lappend loads buffers $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      dict lappend loads dummies $inst
+    } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+      dict lappend loads registers $term
+    } else {
+      dict lappend loads others $term
+    }
+  }
+  return $loads
+}
+
+# REGISTERS ON BRANCH NETS
+# The tree builder hangs a register that forms a cluster of its own straight
+# on the branch net above the leaves, which then sees that net's slew (R38
+# forward unit: 121.75 ps at TT against 60 ps, on a net that drives ten leaf
+# buffers). Each such register takes its clock from the nearest leaf buffer
+# on the same net instead, one buffer later, as its neighbours do.
+set moved_registers {}
+foreach net [$block getNets] {
+  set loads [tree_loads $net]
+  if {![dict size $loads]} continue
+  set leaves [dict get $loads buffers]
+  if {![llength $leaves]} continue
+  foreach term [dict get $loads registers] {
+    lassign [[$term getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect [output_net $best]
+    lappend moved_registers "[[$term getInst] getName] to [$best getName]"
+  }
+}
+if {[llength $moved_registers]} {
+  utl::info FLW 1036 "[llength $moved_registers] registers on tree branch nets moved to a leaf: [join $moved_registers {, }]."
+}
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# The top's fixed tree levels leave the small gated trees' last buffers on
+# the branch points, up to 50 um from the registers that they drive, and
+# their wires slewed those clock pins to 86.3 ps at TT against 60 ps (R38
+# top, spectrum write registers). A tree buffer that drives registers only
+# moves to their centroid, with its dummy loads, when that lies more than
+# CLOCK_LEAF_OFFSET um away. Its single input wire grows by as much as its
+# output wire shrinks.
+if {[info exists ::env(CLOCK_LEAF_OFFSET)]} {
+  set leaf_offset [expr {$::env(CLOCK_LEAF_OFFSET) * $dbu}]
+  set moved_leaves {}
+  foreach net [$block getNets] {
+    set loads [tree_loads $net]
+    if {![dict size $loads] || [llength [dict get $loads buffers]] || [llength [dict get $loads others]]} continue
+    set registers [dict get $loads registers]
+    if {![llength $registers]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach term $registers {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    set driver [dict get $loads driver]
+    lassign [$driver getLocation] x y
+    set offset [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$offset <= $leaf_offset} continue
+    foreach inst [list $driver {*}[dict get $loads dummies]] {
+      $inst setLocation $centre_x $centre_y
+    }
+    lappend moved_leaves [format "%s %.1f um" [$driver getName] [expr {double($offset) / $dbu}]]
+  }
+  if {[llength $moved_leaves]} {
+    detailed_placement
+    utl::info FLW 1037 "[llength $moved_leaves] tree buffers moved to the registers that they drive: [join $moved_leaves {, }]."
+  }
 }
 
 # PLANNED TREES
