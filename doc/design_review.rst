@@ -174,8 +174,8 @@ trees.
    * - DR-30
      - The first repeaters are spread to keep one tap's repeaters off one stretch of rail, but at the top's worst VSS drop eight of the ten port-leaf repeaters go back beside their tap, and the two that move go the same way by the same 5 um, so they still share a rail.
      - medium
-     - Open. The step is to go along the rows' free direction or away from the nearest macro edge, with an offset of its own for each repeater of one tap, and to check after legalization that no two repeaters of one tap share a rail stretch.
-     - R44 sign-off: VSS 2.152% at ``port_leaf_repeater_1`` (open)
+     - The k-th port-leaf repeater on one tap now stands k times 5 um along its way, across the rows first, at most half way. After legalization the tree step lists any two repeaters of one tap on one rail within an M5 strap pitch (FLW-1038: six pairs on R44's tree build, none on a trial tree build of R44's placement, where the eight repeaters stand 5 um apart up the row ends). The SRAM branches keep one 5 um step along the rows.
+     - R44 sign-off: VSS 2.152% at ``port_leaf_repeater_1``; R45 sign-off ir
    * - DR-31
      - A moved result-link leaf takes its clock through a repeater, about 19 ps at SS, so a branch chosen at the mean plus 35 ps would put its registers at the mean plus 54 ps, outside the 47.05 ps window.
      - medium

@@ -606,12 +606,15 @@ centroid of its registers when it stands more than 20 um away, with its
 dummy loads. Every moved result-link leaf and every SRAM branch takes its
 clock through a repeater, so that its wire loads no tree net. The port step
 chooses a leaf's tap earlier by the repeater's delay, 20 ps at SS. The first
-repeater stands 5 um along the way rather than beside its tap, so that the
-repeaters of one tap do not share one stretch of rail. The step goes across
-first, so where that point lies inside a macro the legalizer puts the
-repeater back beside its tap: eight of the ten port-leaf repeaters stay at
-the row end beside a spectrum SRAM (R44), where the top's worst VSS drop
-lies.
+repeater of an SRAM branch stands 5 um along its way rather than beside its
+tap. The k-th port-leaf repeater on one tap stands k times 5 um along the way
+to its leaf, across the rows first and at most half way, so that the
+repeaters of one tap draw their current from different rails. With one 5 um
+step along the rows for all of them, eight of the ten port-leaf repeaters
+stepped into the spectrum SRAM beside their tap and were legalized back to
+its row end, where the top's worst VSS drop lay (2.152%, R44). After
+legalization the flow lists any two repeaters of one tap on one rail within
+an M5 strap pitch.
 
 Partition clock trees
 ~~~~~~~~~~~~~~~~~~~~~

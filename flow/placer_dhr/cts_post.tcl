@@ -45,3 +45,31 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+
+# REPEATER RAILS
+# After legalization, port-leaf repeaters of one tap on the same rail within
+# one M5 strap pitch (5.4 um) are listed, since they draw their current from
+# one stretch of it.
+set block [ord::get_db_block]
+set strap_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+set repeaters_by_tap {}
+foreach inst [$block getInsts] {
+  if {[string match port_leaf_repeater_* [$inst getName]]} {
+    dict lappend repeaters_by_tap [[[$inst findITerm A] getNet] getName] $inst
+  }
+}
+set shared 0
+dict for {tap_net repeaters} $repeaters_by_tap {
+  foreach first $repeaters {
+    foreach second $repeaters {
+      if {[string compare [$first getName] [$second getName]] >= 0} continue
+      lassign [$first getLocation] x0 y0
+      lassign [$second getLocation] x1 y1
+      if {abs($y0 - $y1) <= [[$first getMaster] getHeight] && abs($x0 - $x1) < $strap_pitch} {
+        utl::warn FLW 1038 "[$first getName] and [$second getName] on $tap_net share a rail stretch."
+        incr shared
+      }
+    }
+  }
+}
+utl::info FLW 1039 "[dict size $repeaters_by_tap] taps of port-leaf repeaters, $shared pairs on a shared rail stretch."

@@ -71,7 +71,11 @@ if {![grt::have_routes]} {
 est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Setup is repaired to a 5 ps margin here. Without one, the worst path read
+# +0.1 ps before the ECO's routing and -0.19 ps after it at sign-off (R44).
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -verbose
 
 # Hold is repaired with scan_en free, so that the scan paths of the shift
 # mode are covered too.
@@ -84,7 +88,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 unset_case_analysis [get_ports scan_en]
 set result_ready [get_ports result_ready]
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 $result_ready
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $result_ready
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
