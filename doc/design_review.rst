@@ -15,7 +15,8 @@ DR-34 come from the review of the tree steps of R42 to R44 (a register on a
 branch net moved to a leaf, the top's last tree buffers moved to their
 registers, the spread of the first clock repeaters), given only the
 requirements and the changed section Clock insertion to Partition clock
-trees.
+trees. DR-37 and DR-38 come from the review of the port-leaf repeaters' steps,
+given only the requirements and the changed section Clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,7 @@ trees.
    * - DR-30
      - The first repeaters are spread to keep one tap's repeaters off one stretch of rail, but at the top's worst VSS drop eight of the ten port-leaf repeaters go back beside their tap, and the two that move go the same way by the same 5 um, so they still share a rail.
      - medium
-     - The k-th port-leaf repeater on one tap now stands k times 5 um along its way, across the rows first, at most half way. After legalization the tree step lists any two repeaters of one tap on one rail within an M5 strap pitch (FLW-1038: six pairs on R44's tree build, none on a trial tree build of R44's placement, where the eight repeaters stand 5 um apart up the row ends). The SRAM branches keep one 5 um step along the rows.
+     - The k-th port-leaf repeater on one tap now stands k times two rows along its way, across the rows first, at most half way (DR-37). After legalization the tree step lists any two repeaters of one tap on one rail within an M5 strap pitch (FLW-1038: six pairs on R44's tree build, none on a trial tree build of R44's placement, where the eight repeaters stand two rows apart up the row end). The SRAM branches keep one 5 um step along the rows.
      - R44 sign-off: VSS 2.152% at ``port_leaf_repeater_1``; R45 sign-off ir
    * - DR-31
      - A moved result-link leaf takes its clock through a repeater, about 19 ps at SS, so a branch chosen at the mean plus 35 ps would put its registers at the mean plus 54 ps, outside the 47.05 ps window.
@@ -196,6 +197,16 @@ trees.
      - low
      - Open. The column is R36's and was not measured again; it is to be recomputed with the trims' own mean.
      - none yet
+   * - DR-37
+     - Ten repeaters at k times 5 um across the rows put a trunk of about 50 um on the tap's net after the tree builder balanced it, which the section says a repeater is there to avoid. A trial tree build on R44's placement took the tap's load from 30.4 to 35.7 fF and the next tree buffer's delay from 91.8 to 106.0 ps.
+     - medium
+     - The k-th repeater steps k times two rows (0.54 um), so ten repeaters stand within 5.4 um of their tap, each on rails of its own. On R44's placement the trial tree build gives port registers -23.7 to +29.5 ps (R44 -23.7 to +29.1 ps), its global routing setup +1.0 ps and hold +32.0 ps with no overflow (R44 +0.8 and +25.1 ps), and a PDNSim probe of R44's layout with the repeaters at those rows gives a worst VSS drop of 10.6 mV, 1.52% (R44 2.152%; with 5 um steps 1.46%).
+     - trial tree build on R44's placement; top sign-off ir (open)
+   * - DR-38
+     - The rail listing does not judge a strap column, so repeaters stacked up the row ends beside a macro pass it. A repeater whose across-rows leg is short can still step along the rows into a macro and be legalized back, and repeaters capped at half way to equally near leaves stack. The flow lists such pairs and takes no action.
+     - medium
+     - Open. No step into a macro or its halo is prevented yet. The drop at the repeaters is judged by the command's IR check and the exact-current IR script.
+     - top sign-off ir; ``scripts/ir_exact.py`` (open)
 
 The review of the clock trees could not decide some cases from the plan, and
 they stay open with it: skew between SLVT partition trees and the top's RVT

@@ -607,14 +607,15 @@ dummy loads. Every moved result-link leaf and every SRAM branch takes its
 clock through a repeater, so that its wire loads no tree net. The port step
 chooses a leaf's tap earlier by the repeater's delay, 20 ps at SS. The first
 repeater of an SRAM branch stands 5 um along its way rather than beside its
-tap. The k-th port-leaf repeater on one tap stands k times 5 um along the way
-to its leaf, across the rows first and at most half way, so that the
-repeaters of one tap draw their current from different rails. With one 5 um
-step along the rows for all of them, eight of the ten port-leaf repeaters
-stepped into the spectrum SRAM beside their tap and were legalized back to
-its row end, where the top's worst VSS drop lay (2.152%, R44). After
-legalization the flow lists any two repeaters of one tap on one rail within
-an M5 strap pitch.
+tap. The k-th port-leaf repeater on one tap stands k times two rows along the
+way to its leaf, across the rows first and at most half way, so that the
+repeaters of one tap draw their current from different rails while their
+input wires add no more than a few um to the tap's net. With one 5 um step
+along the rows for all of them, eight of the ten port-leaf repeaters stepped
+into the spectrum SRAM beside their tap and were legalized back to its row
+end, where the top's worst VSS drop lay (2.152%, R44). After legalization
+the flow lists any two repeaters of one tap on one rail within an M5 strap
+pitch.
 
 Partition clock trees
 ~~~~~~~~~~~~~~~~~~~~~

@@ -212,12 +212,12 @@ proc retap {input shift} {
 # after the mean where they had been 45 to 56 ps, the second moved them two
 # levels up, and their inputs slewed to 660 ps (R38 top, after the tree
 # build). A repeater that a later pass leaves without loads goes. At a level
-# that sets CLOCK_REPEATER_SPREAD (um), the k-th repeater on one tap stands k
-# times that far along the way to its leaf, across the rows first and at most
+# that sets CLOCK_REPEATER_SPREAD, the k-th repeater on one tap stands k
+# times two rows along the way to its leaf, across the rows first and at most
 # half way, so that repeaters on one tap draw their current from different
-# rails. Stepped along the rows first, eight of the ten result-link
-# repeaters went into the spectrum SRAM beside their tap and were legalized
-# back to the row end, where the top's worst VSS drop lay (2.152%, R44).
+# rails. Stepped 5 um along the rows, eight of the ten result-link repeaters
+# went into the spectrum SRAM beside their tap and were legalized back to the
+# row end, where the top's worst VSS drop lay (2.152%, R44).
 proc move_leaf {leaf_pin shift} {
   set input [get_pins -of_objects [$leaf_pin instance] -filter "direction == input"]
   set repeater_delay 0.0
@@ -253,7 +253,7 @@ proc move_leaf {leaf_pin shift} {
         }
       }
       lassign [[sta::sta_to_db_inst [$leaf_pin instance]] getLocation] leaf_x leaf_y
-      set step [expr {min($order * round($::env(CLOCK_REPEATER_SPREAD) * [$block getDbUnitsPerMicron]),
+      set step [expr {min($order * 2 * [[$repeater getMaster] getHeight],
                           (abs($leaf_x - $x) + abs($leaf_y - $y)) / 2)}]
       set across [expr {min($step, abs($leaf_y - $y))}]
       set y [expr {$y + ($leaf_y > $y ? $across : -$across)}]

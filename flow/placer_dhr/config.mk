@@ -143,10 +143,10 @@ export SRAM_CLOCK_REPEAT = 80
 export CLOCK_LEAF_OFFSET = 20
 # The first repeater of an SRAM branch stands 5 um along its way rather than
 # beside its tap, and the k-th repeater of a moved port leaf on one tap k
-# times 5 um: four port-leaf repeaters, an SRAM branch and the tree buffer
-# that they hang on stood at one row end beside an SRAM, and VDD there
-# dropped 2.106% against the top's 2% (R38). With one 5 um step for all,
-# VSS there dropped 2.152% (R44).
+# times two rows across the rows: four port-leaf repeaters, an SRAM branch
+# and the tree buffer that they hang on stood at one row end beside an SRAM,
+# and VDD there dropped 2.106% against the top's 2% (R38). With one 5 um step
+# along the rows for all, VSS there dropped 2.152% (R44).
 export CLOCK_REPEATER_SPREAD = 5
 # The partitions' clock pins get a tree of their own with a repeater every
 # 40 um, apart from the tree build, and the top's tree a delay chain at the
