@@ -15,8 +15,9 @@ DR-34 come from the review of the tree steps of R42 to R44 (a register on a
 branch net moved to a leaf, the top's last tree buffers moved to their
 registers, the spread of the first clock repeaters), given only the
 requirements and the changed section Clock insertion to Partition clock
-trees. DR-37 and DR-38 come from the review of the port-leaf repeaters' steps,
-given only the requirements and the changed section Clock insertion.
+trees. DR-35 to DR-38 come from the review of the ECO's alignment of the
+levels and the port-leaf repeaters' steps, given only the requirements and
+the changed section Clock insertion.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +198,16 @@ given only the requirements and the changed section Clock insertion.
      - low
      - Open. The column is R36's and was not measured again; it is to be recomputed with the trims' own mean.
      - none yet
+   * - DR-35
+     - The ECO aligns the levels at SS with delay buffers, but the offset comes from wire and is about the same at every corner (R44 flat timing: 59.6 ps at SS, 57 ps at FF), while a buffer link of 20.6 ps at SS gives 12 to 14 ps at FF. Three links leave 3 ps at SS and 17 to 23 ps at FF. Five links would take the engine sums into the top from +98.8 ps to about -4 ps of setup at SS.
+     - medium
+     - The alignment is made at SS alone and stops after one measured chain, and the specification says so and gives the remainder at FF. The remainder is judged by flat timing's spread at FF against 30 ps.
+     - flat timing spread and hold at FF after the ECO (open)
+   * - DR-36
+     - The section's figures do not add up: from 9.7 ps at the tree build, a branch 50 to 64 ps faster and a top 10 ps faster cannot give 64.8 ps.
+     - low
+     - Restated from the R44 tree build and routed database: the partitions' pins saw the clock 51 to 76 ps earlier (65 ps on average) and the top's registers 10 ps earlier.
+     - text
    * - DR-37
      - Ten repeaters at k times 5 um across the rows put a trunk of about 50 um on the tap's net after the tree builder balanced it, which the section says a repeater is there to avoid. A trial tree build on R44's placement took the tap's load from 30.4 to 35.7 fF and the next tree buffer's delay from 91.8 to 106.0 ps.
      - medium

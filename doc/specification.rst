@@ -598,6 +598,19 @@ registers. A chain of buffers between the port and that tree brings the mean
 arrival at the top's registers to the partitions' registers at SS. The
 result-link registers then move to a branch within 35 ps of that mean.
 
+These arrivals are measured at the tree build on placement parasitics, whose
+clock wires are two to four times as resistive as the M5 to M7 wires of the
+routed partitions' branch. Routed, the partitions' pins saw the clock 51 to
+76 ps earlier than that estimate (65 ps on average) and the top's registers
+10 ps earlier, so the partitions' registers stood 64.8 ps before the top's
+mean at SS, where the tree build had left them 9.7 ps before it (R44). The
+top's ECO measures both again at SS on the extracted parasitics. When they
+differ by more than 10 ps, delay buffers go ahead of the earlier side, at
+the root of the partitions' branch or between the port and the top's tree,
+before the ECO's repair. The offset comes from wire and the buffers' delay
+scales with the corner, so about 17 to 23 ps of it remains at FF, which
+flat timing reports with the stations and engine registers.
+
 The top fixes its tree builder's first four levels, so in the small gated
 trees (the spectrum and wavenumber write registers, the variance unit's
 capture registers) the last buffers stay on the H-tree's branch points, up

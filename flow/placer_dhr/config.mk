@@ -187,6 +187,7 @@ $(TOP_RESULTS)/2_4_floorplan_pdn.odb: $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/gr
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_FLOW_DIR)/../scan_stitch.tcl $(TOP_FLOW_DIR)/place_pre.tcl \
   $(TOP_FLOW_DIR)/place_post.tcl $(TOP_FLOW_DIR)/crossing_bounds.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_FLOW_DIR)/../cts_pre.tcl $(TOP_FLOW_DIR)/cts_pre.tcl $(TOP_FLOW_DIR)/../cts_post.tcl \
-  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/test_clock_advance.tcl \
+  $(TOP_FLOW_DIR)/cts_post.tcl $(TOP_FLOW_DIR)/clock_align.tcl $(TOP_FLOW_DIR)/clock_levels.tcl \
+  $(TOP_FLOW_DIR)/test_clock_advance.tcl \
   $(TOP_FLOW_DIR)/../port_clock_eco.tcl $(TOP_FLOW_DIR)/../port_registers.tcl $(TOP_FLOW_DIR)/crossing_bounds.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW_DIR)/grt_pre.tcl $(TOP_FLOW_DIR)/grt_post.tcl $(TOP_FLOW_DIR)/crossing_bounds.tcl

@@ -60,6 +60,52 @@ remove_fillers
 set routed_pins [net_pins $block]
 set routed_places [cell_places $block]
 
+# LEVEL ALIGNMENT
+# The tree build aligns the top's registers with the partitions' on placement
+# parasitics. Routed, the partitions' branch of long repeated wires came out
+# 51 to 76 ps faster than its estimate and the top's tree 10 ps faster, so
+# the partitions' registers (pin arrival plus their view's insertion) stood
+# 64.8 ps before the top's mean at SS where the tree build had left them
+# 9.7 ps before it, and flat timing put the top's registers 59.6 ps after the
+# partitions' (R44). Measured again here on the extracted parasitics, the
+# earlier side gets delay buffers ahead of it: the partitions' branch at its
+# root, or the top's tree at the port.
+set ::clock_levels_extracted 1
+source [file join $flow_dir clock_levels.tcl]
+
+proc partition_mean {block} {
+  set times [partition_times $block]
+  return [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+}
+
+set root [$block findInst partition_clock_root]
+set port_net [[$block findBTerm core_clk] getNet]
+set offset [expr {[top_mean] - [partition_mean $block]}]
+utl::info FLW 1040 "Routed, the top's registers at [format %+.1f [sta::time_sta_ui $offset]] ps from the partitions' registers at SS."
+if {abs($offset) > [sta::time_ui_sta 10]} {
+  if {$offset > 0} {
+    set movers [list [$root findITerm A]]
+    set measure [list apply {{block} {partition_mean $block}} $block]
+    set prefix partition_clock_delay
+    set side "the partitions' branch"
+  } else {
+    set movers {}
+    foreach term [$port_net getITerms] {
+      if {[$term isInputSignal] && [$term getInst] ne $root} {
+        lappend movers $term
+      }
+    }
+    set measure top_mean
+    set prefix top_clock_delay
+    set side "the top's tree"
+  }
+  set box [$root getBBox]
+  lassign [lengthen $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $port_net $movers [expr {abs($offset)}] \
+             $measure $prefix [$box xMin] [$box yMin]] count link_delay
+  set offset [expr {[top_mean] - [partition_mean $block]}]
+  utl::info FLW 1041 "$count delay buffers of [format %.1f [sta::time_sta_ui $link_delay]] ps ahead of $side; the top's registers now at [format %+.1f [sta::time_sta_ui $offset]] ps."
+}
+
 # REPAIR
 # The incremental router works from the global routes that the database
 # keeps, on the flow's routing layers. New nets take placement estimates, and
