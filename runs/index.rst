@@ -640,6 +640,33 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 0
      - 0
      - 4,145.1
+   * - R45
+     - plane_engine
+     - ``make signoff`` of commit 8b284e7; the command's sign-off
+     - +15.6
+     - 0.0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 4,575.9
+   * - R45
+     - forward_unit
+     - as above, variant eco
+     - +4.3
+     - 0.0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 8,380.3
+   * - R45
+     - placer_dhr
+     - as above; routed with 0 violations, then the ECO's routing stopped on a pin in each of its first four sessions
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
    * - R46
      - placer_dhr
      - tree build and global routing on R44's placement, port-leaf repeaters k x two rows across the rows (commit fdd5bf9); global routing stage report
@@ -670,4 +697,4 @@ ea8889a) in R32 and from R38 on.
 Reports of R23 for the hand-off: `flat timing <r23_flat_timing_report.rst>`_
 and `static IR <r23_ir_report.rst>`_. Records of this series: `R25
 <r25_make_signoff.rst>`_, `R26 <r26_partition_clock_trees.rst>`_, `R28 <r28_top_flow.rst>`_, `R29
-<r29_flat_capture.rst>`_, `R30 <r30_forward_eco_drc.rst>`_, `R31 <r31_make_signoff.rst>`_, `R32 <r32_variance_load.rst>`_, `R33 <r33_pass_controls.rst>`_, `R34 <r34_eco_incremental_route.rst>`_, `R36 <r36_clock_insertion.rst>`_, `R38 <r38_make_signoff.rst>`_, `R40 <r40_top_clock_branches.rst>`_, `R41 <r41_top_eco_route.rst>`_, `R42 <r42_forward_branch_register.rst>`_, `R43 <r43_top_clock_leaves.rst>`_, `R44 <r44_top_from_tree.rst>`_, `R46 <r46_top_repeater_rows.rst>`_, `R47 <r47_top_level_alignment.rst>`_.
+<r29_flat_capture.rst>`_, `R30 <r30_forward_eco_drc.rst>`_, `R31 <r31_make_signoff.rst>`_, `R32 <r32_variance_load.rst>`_, `R33 <r33_pass_controls.rst>`_, `R34 <r34_eco_incremental_route.rst>`_, `R36 <r36_clock_insertion.rst>`_, `R38 <r38_make_signoff.rst>`_, `R40 <r40_top_clock_branches.rst>`_, `R41 <r41_top_eco_route.rst>`_, `R42 <r42_forward_branch_register.rst>`_, `R43 <r43_top_clock_leaves.rst>`_, `R44 <r44_top_from_tree.rst>`_, `R45 <r45_make_signoff.rst>`_, `R46 <r46_top_repeater_rows.rst>`_, `R47 <r47_top_level_alignment.rst>`_.

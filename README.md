@@ -12,34 +12,37 @@ a PHY black box.
 
 ![placer_dhr routed with its ECO, run R44 (commit cda15e8)](runs/images/r44_placer_dhr_eco.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The last
-whole `make signoff` is R38 (commit aa7765a, runs/r38_make_signoff.rst),
-from a clean clone beside the locked limits; its plane engine gives SIGNOFF
-PASS (setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps). R41 to R44
-then built the forward unit and the top again on R38's databases, each from
-the stage that the change concerns, with the make targets' own commands in
-build folders of their own:
+**Status: not signed off, and release 1.0 has not been made.** R45 is a
+whole `make signoff` of commit 8b284e7 from a clean clone beside the locked
+limits (runs/r45_make_signoff.rst). Both partitions give SIGNOFF PASS, 28
+groups each: the plane engine with setup +15.6 ps, hold +3.9 ps at FF and
+port skew 12.8 ps, the forward unit with +4.3 ps, +2.8 ps and 26.2 ps. The
+top was routed with 0 violations, but its ECO's routing stopped on a pin
+without an access point (DRT-1231) in each of the three sessions that the
+make target allows, and again in a fourth one run by hand, each time at
+another scan flop's pin beside the changed cells. So R45 has no sign-off of
+the top, and the top's figures below are those of R44 and R47 (on R38's
+partitions), as each row names.
 
-- R42 (commit 0aa6cef): the forward unit from its tree build. The register
-  that R38's tree build hung on a branch net now takes its clock from a
-  leaf, and every clock check passes. The command gives SIGNOFF PASS (28 groups; setup +4.3 ps, hold +2.8 ps at FF, port skew 26.2 ps), after its stale clock row was removed.
-- R41 (commit 8e1ef92): the top's ECO on R38's routed top now routes clean,
-  in a new session after the router stops on a pin. The command's sign-off
-  of its variant finds setup -9.9 ps at SS from `result_ready`, clock slew
-  87.0 ps at TT and IR over, with hold, port skew, DRC, LVS and routing
-  passing.
-- R43 and R44 (commit cda15e8): the top from its tree build on R38's
-  placement and partitions, with each last tree buffer that drives registers
-  only moved to them. Every clock check passes (R41: 37 pins over 60 ps of
-  slew at TT), and the ECO routes clean. The command finds setup -0.19 ps
-  at SS on one endpoint of the golden-section product and VSS 2.15% in the
-  strip against 2%; hold, port skew and VDD pass. Its sign-off gives SIGNOFF OPEN, 26 groups passed, DRC and LVS among them; open: slack, ir and levels, the last because R44 stands on R38's forward unit.
+Two changes to the top come from trials on R44's databases and are in R45:
 
-The partitions' own clock insertion stays over the specification's 200 ps
-(flat timing of R44: 204.7 to 204.8 ps in the engines and 212.0 ps in the
-forward unit), and the station and engine boundary registers spread
-121.3 ps at SS against 30 ps (R41: 97.1 ps). The figures below are R38's for the engine, R42's for
-the forward unit and R44's for the top unless a row names another run.
+- R46 (commit fdd5bf9): the k-th port-leaf repeater on one tap stands k
+  times two rows along its way, so the repeaters of the strip's worst VSS
+  drop (2.152% in R44) no longer share rails. A PDNSim probe of R44's layout
+  with the repeaters at those rows gives 1.52%.
+- R47 (commit cdc66da): the top's ECO measures the partitions' registers
+  against the top's mean again on the extracted parasitics and puts delay
+  buffers ahead of the earlier side. The tree build's placement estimate
+  makes the partitions' branch 51 to 76 ps slower than it routes, so R44's
+  partitions stood 64.8 ps before the top. On R44's base the ECO's three
+  buffers take flat timing from 14 to 10 failed items of 89, the station
+  and engine spread from 121.3 to 53.9 ps at SS (47.5 ps at FF, against
+  30 ps), and hold from `result_ready` from -16.4 ps to a pass, and the
+  command's timing groups pass (setup +6.4 ps, hold +6.5 ps at FF).
+
+Flat timing still fails on that spread, on the partitions' own clock
+insertion (204.7 to 212.0 ps against the specification's 200 ps) and on
+-4.5 ps of hold at FF in the capture cycle.
 
 The PHY's VDD comes across its halo from the core grid, so that M8 and M9
 over it carry only VDDA and VSS (commit f64b6ee). The command's IR puts the
@@ -58,14 +61,14 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commit 9ca27dc (top, forward unit) and eccb5a7 (engine) |
 | RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.9%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 9ca27dc (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
-| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R38 `make signoff`, commit aa7765a (R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
-| forward unit setup at SS, sign-off | at least 0 | +4.3 ps into FFT stage 2's multiplier | R42, commit 0aa6cef, on R38's placement (R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
-| forward unit hold, sign-off | at least 0 | +2.8 ps at FF (core_rst_n into the reset register), +19.7 ps at TT, +30.4 ps at SS | R42, as above (R38: +3.4 ps at FF; R23: -4.3 ps at TT) |
-| forward unit port registers near the mean clock arrival | at most 47 ps | 26.2 ps | R42, as above (R38: 25.0 ps; R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
-| forward unit clock slew | at most 60 ps | passes on every clock pin | R42, as above (R38: 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net) |
-| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | R42, as above (R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
-| forward unit register comparison with the RTL | pass | passes | R42, as above (R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
-| placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R38 `make signoff`, commit aa7765a (R31 the same for the partitions; R25: top +13.1 ps) |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R45 `make signoff`, commit 8b284e7 (R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
+| forward unit setup at SS, sign-off | at least 0 | +4.3 ps into FFT stage 2's multiplier | R45 `make signoff`, commit 8b284e7 (R42 at commit 0aa6cef the same; R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
+| forward unit hold, sign-off | at least 0 | +2.8 ps at FF (core_rst_n into the reset register), +19.7 ps at TT, +30.4 ps at SS | R45, as above (R42 the same; R38: +3.4 ps at FF; R23: -4.3 ps at TT) |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 26.2 ps | R45, as above (R42 the same; R38: 25.0 ps; R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
+| forward unit clock slew | at most 60 ps | passes on every clock pin | R45, as above (R42 the same; R38: 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net) |
+| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | R45, as above (R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
+| forward unit register comparison with the RTL | pass | passes | R45, as above (R42, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
+| placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R45 `make signoff`, commit 8b284e7 (R38 the same; R31 the same for the partitions; R25: top +13.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO, GDS merged; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R44, commit cda15e8, ECO variant (R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
 | top setup and hold, final (sign-off) | at least 0 | setup -0.19 ps at SS on one endpoint (`u_controller/u_golden/bracket_width[11]` into `rho_low_product[23]`); hold +6.1 ps at FF, +21.2 ps at TT, +36.0 ps at SS | R44, ECO variant (R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
 | scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R44, ECO variant (R41 the same; R23: 25,297 flops) |
@@ -74,7 +77,7 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
-| exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.05% / 1.01% (VDD / VSS), the forward unit over | R41 on R38's partitions, R42 the same for the forward unit (R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
+| exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.05% / 1.01% (VDD / VSS), the forward unit over | R45 `make signoff`, commit 8b284e7 (R41, R42 the same; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
 | top clock slew | at most 60 ps | passes on every clock pin | R44, ECO variant (R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
 | top IR drop, sign-off (command's currents) | 2% | VDD 1.871% passes; VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; VDDA passes | R44, ECO variant (R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
 | top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R44, ECO variant, `scripts/ir_exact.py`, on R38's partitions (R41: VDD 2.40%, VSS 2.20%; R23: VDD 1.68%, VSS 1.63%) |
@@ -116,26 +119,21 @@ utilizations give is 554.04 x 369.36 um.
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top (R44, ECO variant, on R38's placement and partitions). Setup misses
-  by 0.19 ps at SS on one endpoint of the golden-section product
-  (`bracket_width[11]` into `rho_low_product[23]`); hold, port skew, every
-  clock check, LVS, routing, crossings, the slew and capacitance limits and
-  VDD pass. VSS drops 2.152% at the west end of the rows beside a spectrum
-  SRAM, where the tree buffer `clkbuf_2_3_1_core_clk_regs`, eight port-leaf
-  repeaters and an SRAM clock buffer stand within 2 um; commit 9534327's
-  spread of the first repeaters put them back there, since 5 um across lay
-  inside the SRAM (runs/r44_top_from_tree.rst). R41, the same ECO on R38's
-  own tree, missed setup by 9.9 ps from `result_ready` through seven hold
-  buffers.
-- Flat timing of R44 fails 14 of 89 items: setup -0.2 ps as above; hold
-  from `result_ready` -16.4 ps at FF and -2.2 ps at TT, which the views do
-  not show, although the ECO repairs that input 20 ps earlier; the station
-  and engine spread (121.3 ps at SS, 81.9 ps at FF, against 30 ps; R41:
-  97.1 ps at SS); the partitions' own insertion (204.7 to 212.0 ps); and
-  -5.0 ps of hold at FF in the capture cycle at the read pointer's
-  synchronizer, which no flow step repairs. The spread grew between R41 and
-  R44 while the top's mean arrival after the tree build stayed within
-  1.7 ps, and the cause is not traced.
+- Top. R45's top sign-off had not finished when this commit landed. On
+  R44's databases (R38's partitions) the top missed setup by 0.19 ps, and
+  VSS dropped 2.152% at the row end beside a spectrum SRAM where eight port-leaf
+  repeaters stood; R46's two-row step and R47's ECO with the levels aligned
+  address both (R47: setup +6.4 ps, hold +6.5 ps at FF in the command's
+  timing groups; R46's PDNSim probe of that spot 1.52%). R47 ran the
+  command's timing groups only.
+- Flat timing of R47 fails 10 of 89 items: the station and engine spread
+  (53.9 ps at SS, 52.7 ps at TT, 47.5 ps at FF against 30 ps; R44 121.3 ps
+  at SS), the partitions' own insertion (204.7 to 212.0 ps) and -4.5 ps of
+  hold at FF in the capture cycle at the read pointer's synchronizer, which
+  no flow step repairs. With the levels' means aligned at SS, the spread left
+  is that inside the two groups, and about 17 ps of the offset stays at FF
+  (DR-35). R44 without the alignment failed 14 items, among them hold from
+  `result_ready` at FF and TT.
 - The top's clock tree. Commit 9bbfbf7 gives each moved result-link leaf
   and each SRAM branch a repeater beside its tap (R40), and R43 moves each
   last tree buffer that drives registers only to them, which took the
@@ -150,15 +148,18 @@ utilizations give is 554.04 x 369.36 um.
 - The project's exact-current IR finds the forward unit of R38 and R42 at
   1.05% (VDD) and 1.01% (VSS) against its 1%, and the top at VDD 2.10% and VSS 2.38% against its 2% (R44), at the same row end as the command's worst drop; the sums over the levels and VDDA pass.
   The command passes the forward unit at 0.85%.
-- Forward unit (R42, on R38's placement). The tree step now moves the
+- Forward unit (R45, as R42). The tree step now moves the
   register that the tree builder hung on a branch net to a leaf, and every
   clock check passes. The command gives SIGNOFF PASS. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.05% (VDD) against its 1%. The tightest paths are the FFT
   multipliers', launched on the stage gates' trees behind delay buffers and
   captured on the datapath gate's, and the ECO advances three stage gates by
   one or two delay buffers (setup -19.0 ps before the ECO, +4.3 ps after).
-- No `make signoff` of one commit has run since R38. R41 to R44 rebuilt the
-  forward unit and the top from the stages that their changes concern, on
-  R38's databases; the top of R44 stands on R38's forward unit, not R42's.
+- The top's ECO routes again in a new session after the router stops on a
+  pin without an access point, at most twice more, after taking the wires
+  off that cell's nets. In R45 it stopped in each session on one more flop's
+  scan or data pin (seed_sampled[10]/SE, entry_word[44]/SE, kz_data[52]/SI,
+  sample[16]/D), so taking off one cell's wires at a time does not converge
+  there (R41 routed in its third session, R44 and R47 in their first).
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is over the specification's
@@ -201,7 +202,9 @@ misses from `result_ready` at FF and TT that the views do not show. Flat
 timing counts the result link's budget from the register nearest the mean
 of all registers, the partitions' included (an engine or forward-unit
 register), and the views from the top's own (`u_result/result_data[45]` in
-R41).
+R41). The partitions' registers stood about 60 ps before the top's at every
+corner there, and with the levels aligned in the ECO (R47) that hold passes
+in flat timing too (+5.9 ps at FF).
 
 ## Layout
 
