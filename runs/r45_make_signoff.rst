@@ -96,7 +96,12 @@ flop beside the cells that the ECO changed::
   [ERROR DRT-1231] Pin u_parser/kz_data\[52\]$_DFFE_PP_/SI does not have access point
   [ERROR FLW-1034] The ECO's detailed routing stopped on a pin; it runs again in a new session.
 
-R41 had routed in its third session and R44 and R47 in their first.
+R41 had routed in its third session and R44 and R47 in their first. A probe
+of the ECO's database after the fourth session finds that two of the four
+flops stand more than 3 um from every one of the 118 cells that the ECO
+changed, so the pins are not blocked by new neighbours. The forward unit's
+ECO runs ``pin_access`` ahead of its routing and the top's does not; whether
+that is the cause has not been tried yet.
 
 The stage then went on by hand, with the make target's own commands, in new
 sessions from the database that each stopped route left: the fourth session
