@@ -20,7 +20,7 @@ port skew 12.8 ps, the forward unit with +4.3 ps, +2.8 ps and 26.2 ps. The
 top was routed with 0 violations, but its ECO's routing stopped on a pin
 without an access point (DRT-1231) in each of the three sessions that the
 make target allows, and again in a fourth one run by hand, each time at
-another scan flop's pin beside the changed cells. So R45 has no sign-off of
+another flop's scan or data pin. So R45 has no sign-off of
 the top, and the top's figures below are those of R44 and R47 (on R38's
 partitions), as each row names.
 
