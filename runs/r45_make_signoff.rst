@@ -88,8 +88,8 @@ ECO routing
 The ECO's routing stops when the router finds a pin without an access point.
 The stage then takes the wires off every net of that cell, writes the
 database and routes again in a new session, which the make target does
-twice. In R45 each session found one more such pin, each the scan pin of a
-flop beside the cells that the ECO changed::
+twice. In R45 each session found one more such pin, each a scan or data
+pin of a flop::
 
   [ERROR DRT-1231] Pin u_controller/u_golden/seed_sampled\[10\]$_DFFE_PP_/SE does not have access point
   [ERROR DRT-1231] Pin u_receive_fifo/g_entry\[2\].entry_word\[44\]$_DFF_P_/SE does not have access point
