@@ -17,6 +17,11 @@ file delete $retry_mark
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+
+# The access points that the database keeps were found before the repair
+# moved and resized cells, so they are found again ahead of the router, as
+# the forward unit's ECO does ahead of its global route.
+pin_access
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set log [utl::teeStringEnd]

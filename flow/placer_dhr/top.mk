@@ -97,17 +97,17 @@ final-placer_dhr: route-placer_dhr
 TOP_ECO = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/eco
 
 # A detailed route that stops on a pin leaves a retry mark, and routes again
-# in a new session, twice at most.
+# in a new session, five times at most.
 TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base
 
 eco-placer_dhr: final-placer_dhr
 	rm -f $(TOP_ECO)/6_eco_route_retry
 	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/eco.tcl RUN_LOG_NAME_STEM=6_eco || \
-	for attempt in 2 3; do \
+	for attempt in 2 3 4 5 6; do \
 		test -f $(TOP_ECO)/6_eco_route_retry || exit 1; \
 		$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-		test $$attempt -lt 3 || exit 1; \
+		test $$attempt -lt 6 || exit 1; \
 	done
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_BUILD)/orfs/objects/asap7/placer_dhr/eco/klayout.lyt
