@@ -407,12 +407,12 @@ Resets
      - effect
    * - ``core_rst_n``
      - low, asserted asynchronously
-     - four ``word_clk`` periods (32 ns) with both clocks running
+     - four ``word_clk`` periods (32 ns) with ``core_clk`` and ``word_clk`` running
      - clears the core domain and flushes the receive FIFO; ``result_valid`` is
        low from the third ``core_clk`` edge after the pin falls
    * - ``link_rst_n``
      - low, asserted asynchronously
-     - four ``word_clk`` periods (32 ns) with both clocks running
+     - four ``word_clk`` periods (32 ns) with ``core_clk`` and ``word_clk`` running
      - clears the capture side, the FIFO and the parser; an open frame is
        dropped
 
@@ -530,8 +530,9 @@ What the block assumes of its neighbours
 - ``core_clk`` reaches the pin ahead of the chip's registers by the insertion
   above, and the chip's result-link registers meet the 425 ps budgets.
 - ``test_mode`` and ``scan_en`` are 0 in mission mode and static in shift.
-- Each reset is held low for at least 32 ns with ``core_clk`` and the PHY's
-  reference clock running.
+- Each reset is held low for at least 32 ns with ``core_clk`` and
+  ``word_clk`` running. ``word_clk`` runs once the PHY has had its reference
+  clock for its start-up time.
 - The sensor lanes and the reference clock reach the west-edge pins directly
   from the package, beside the PHY in the southwest corner.
 - Nothing of the chip is placed or routed over the block, and VDD, VSS and

@@ -250,10 +250,13 @@ A packet ends after its last data word. It is cut short when a control word or
 an overflow marker arrives before its last data word, or when a reset of
 either domain is active. A data word outside a packet is a stray word. A header
 with an unknown type, or a register write to an unused address, is malformed.
-After a cut-short or malformed packet, data words are skipped until the next
-header. A table write with a table number other than 0 or 1 is malformed. After
-a reset the parser skips data words until the next header without counting
-them. An overflow marker with no packet open ends a run of stray words.
+After a cut-short or malformed packet, data words are skipped, without
+counting them, until the next header. A table write with a table number other
+than 0 or 1 is malformed. After a reset the parser skips data words until the
+next header without counting them. An overflow marker with no packet open ends
+a run of stray words. A control word of type 0xEE is taken as an overflow
+marker. A marker is no header: data words that were being skipped stay
+skipped.
 
 Registers
 ---------
@@ -304,7 +307,7 @@ by a core reset, and none by a link reset.
      - LANE
      - 3:0 enable, 7:4 invert
      - 0xF, 0x0
-     - PHY lane controls, driven to the PHY at once
+     - PHY lane controls, driven to the PHY
    * - 0x07
      - STATUS_REQUEST
      - none
@@ -345,7 +348,7 @@ Every record is two words, word 0 first.
    * - 0
      - 63:48
      - frame number
-     - frames accepted so far
+     - frames accepted so far, wrapping at 16 bits
    * - 1
      - 15:0
      - search cycles, saturating
@@ -404,16 +407,18 @@ fields in a record are taken when the record is queued.
 
 A packet cut short by a reset is not counted as malformed.
 
-The result FIFO holds four records. A frame record waits at the end of its
-search until two entries are free, and the spectrum half stays in use until
-then, so no record is ever lost. A status record also waits for two free
-entries. Records leave in the order in which they were queued.
+The result FIFO holds four records (eight words). A frame record waits at
+the end of its search until two entries (words) are free, and the spectrum
+half stays in use until then, so no record is ever lost. A status record also
+waits for two free entries. Records leave in the order in which they were queued.
 
 Partition ports
 ---------------
 
 Every partition port except clock and scan is registered at the boundary
-inside the partition.
+inside the partition. A partition leaves reset one cycle after ``core_rst_n``
+rises and ignores every input in that cycle. ``core_rst_n`` stays low for at
+least four core cycles.
 
 Common ports:
 
@@ -460,7 +465,7 @@ Forward unit (``forward_unit``):
    * - ``pixel_ready``
      - out
      - 1
-     - 1 while idle and in the row phase
+     - 0 from the second cycle after the frame's 16,384th pixel until ``spectrum_done``; 1 from the third cycle after ``core_rst_n`` rises (the cycle that ends with the third ``core_clk`` edge after the rise), through an abort and from the cycle of ``spectrum_done``
    * - ``frame_abort``
      - in
      - 1
@@ -488,9 +493,10 @@ Forward unit (``forward_unit``):
 
 A pixel is transferred in a cycle in which ``pixel_valid`` and ``pixel_ready``
 are both 1. ``pixel_valid`` is asserted only for the pixels of an accepted
-frame. ``pixel_ready`` falls after the frame's 16,384th pixel, so no pixel is lost
-to the boundary registers. ``frame_abort`` is asserted only between a frame's
-first pixel and its last, and the unit takes it in any busy state. The unit is
+frame. A pixel offered in the cycle after the frame's 16,384th, while
+``pixel_ready`` is still 1, is not taken, so the next frame's first pixel is
+offered only after ``spectrum_done``. ``frame_abort`` is asserted only between
+a frame's first pixel and its last, and the unit takes it in any busy state. The unit is
 idle again two cycles after it, and ``pixel_first`` may come in the third.
 
 Plane engine (``plane_engine``):
@@ -509,11 +515,11 @@ Plane engine (``plane_engine``):
    * - ``pass_depth``
      - in
      - 16
-     - depth code of this engine's plane
+     - depth code of this engine's plane, sampled with ``pass_start``
    * - ``config_shift``
      - in
      - 4
-     - engine input shift
+     - engine input shift, sampled with ``pass_start``
    * - ``bcast_valid``
      - in
      - 1
@@ -558,8 +564,8 @@ Plane engine (``plane_engine``):
 ``pass_start`` comes at least four cycles before the pass's first broadcast
 sample. The 4,096 samples of a pass follow in order, one per cycle with
 ``bcast_valid``, the first with ``bcast_first``. The next ``pass_start`` comes
-only after ``sum_valid``. Table writes come only between a ``sum_valid`` and the
-next ``pass_start``, or before the first.
+only after ``sum_valid``. Table writes come only from the cycle after a
+``sum_valid`` to the cycle before the next ``pass_start``, or before the first.
 
 Requests that meet
 ------------------
@@ -599,7 +605,7 @@ Requests that meet
      - no effect beyond the flushed FIFO
    * - both resets together
      - as a core reset
-   * - a word in the first three ``word_clk`` cycles after a reset rises
+   * - a word in the first six ``word_clk`` cycles after a reset pin rises
      - discarded; the parser waits for the next header
    * - receive FIFO full
      - words are dropped; the next word that enters is an overflow marker, which cuts any open packet short

@@ -96,7 +96,9 @@ counted. The forward unit is busy from a frame's first pixel until its
 control word, an overflow marker or a link reset) is aborted: the parser
 pulses ``frame_abort``, the forward unit discards it and returns to idle, and
 the reserved spectrum half is freed. The next complete frame is then
-processed normally.
+processed normally. A frame header that cuts an accepted frame short is
+accepted when ``run`` is 1, since the cut frees the forward unit and its
+half.
 
 A register write leaves the parser through one register station, because the
 register file is placed in the strip, far from the receive FIFO. The set and
@@ -104,7 +106,10 @@ clear pulses of the table-valid flags take the same station. A written
 register holds its new value from the second cycle after the parser takes the
 header. To keep packets in order, the parser takes no header in the cycle
 after a register write. The next header then meets the new RUN value, and a
-status request that follows a refused RUN write reports the refusal.
+status request that follows a refused RUN write reports the refusal. The lane
+controls of a LANE write change at the PHY on the 14th or 15th ``core_clk``
+edge after the ``word_clk`` edge that captures the header, depending on the
+phase between the clocks.
 
 Forward unit
 ~~~~~~~~~~~~
@@ -124,8 +129,7 @@ Column phase. The 64 columns are read back one word per cycle (one sample
 used), multiplied by the carrier ``exp(-2 pi i r y / 128)`` for the row offset
 ``r`` and row ``y``, and transformed. The 64 kept bins of each column are
 packed four to a word and written into the free half of the spectrum double
-buffer. The column phase takes about 8,300 cycles, and ``spectrum_done`` comes
-about 34,600 cycles after the frame's first pixel.
+buffer. ``spectrum_done`` comes 8,512 cycles after the frame's last pixel.
 
 Plane engines
 ~~~~~~~~~~~~~
@@ -513,14 +517,16 @@ Neither side takes a word from the link while either reset is active in its
 domain. The FIFO is empty when both domains leave reset.
 
 Minimum length. A reset pulse must hold its port low for at least four
-``word_clk`` periods (32 ns), with both clocks running. The word domain's
+``word_clk`` periods (32 ns), with ``core_clk`` and ``word_clk`` running.
+``word_clk`` runs once the PHY has had its reference clock for its start-up
+time, so the SoC releases the resets only after that. The word domain's
 synchronizer needs up to three edges to pass the pulse and one more to apply
 it to the capture registers, pointers and pointer synchronizers. In the core
 domain the same 32 ns cover the synchronizer (two edges), a partition's
 boundary register (one edge), a clock gate's latch and one gated edge, which
 is 34 core cycles against the six needed.
 
-Words in the first three ``word_clk`` cycles after a reset rises are
+Words in the first six ``word_clk`` cycles after a reset pin rises are
 discarded. The parser then waits for the next header.
 
 Floorplan
