@@ -4,16 +4,39 @@
 if {![info exists block]} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  set flow_dir [file dirname [info script]]
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
   read_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
+  read_sdc $::env(FLOW_SDC)
 }
 set block [ord::get_db_block]
 set retry_mark $::env(RESULTS_DIR)/6_eco_route_retry
 file delete $retry_mark
+
+# WHOLE ROUTE
+# With ECO_FULL_ROUTE set, every net loses its wires and the design is routed
+# again from global routing, as the base flow routes it. The make target
+# takes this way after the incremental route has stopped on a pin, since in
+# R45 four incremental routes stopped, each on another flop's pin, where the
+# base flow's route of nearly the same placement had not.
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 1042 "Whole route of the ECO's placement: $cleared nets lose their wires."
+  source $::env(FASTROUTE_TCL)
+  source [file join $flow_dir grt_pre.tcl]
+  pin_access
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_full_congestion.rpt
+}
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -21,7 +44,9 @@ set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_RO
 # The access points that the database keeps were found before the repair
 # moved and resized cells, so they are found again ahead of the router, as
 # the forward unit's ECO does ahead of its global route.
-pin_access
+if {!([info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE))} {
+  pin_access
+}
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set log [utl::teeStringEnd]

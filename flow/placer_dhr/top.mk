@@ -97,17 +97,19 @@ final-placer_dhr: route-placer_dhr
 TOP_ECO = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/eco
 
 # A detailed route that stops on a pin leaves a retry mark, and routes again
-# in a new session, five times at most.
+# in a new session: from global routing first, then once more on what that
+# route left.
 TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base
 
 eco-placer_dhr: final-placer_dhr
 	rm -f $(TOP_ECO)/6_eco_route_retry
 	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/eco.tcl RUN_LOG_NAME_STEM=6_eco || \
-	for attempt in 2 3 4 5 6; do \
+	for attempt in 2 3; do \
 		test -f $(TOP_ECO)/6_eco_route_retry || exit 1; \
-		$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/eco_route.tcl \
+		$(TOP_ORFS) $(TOP_ECO_ARGS) ECO_FULL_ROUTE=$$(test $$attempt -eq 2 && echo 1 || echo 0) \
+			run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/eco_route.tcl \
 			RUN_LOG_NAME_STEM=6_eco_route_$$attempt && break; \
-		test $$attempt -lt 6 || exit 1; \
+		test $$attempt -lt 3 || exit 1; \
 	done
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_BUILD)/orfs/objects/asap7/placer_dhr/eco/klayout.lyt
