@@ -7,7 +7,7 @@ LEVELS = plane_engine forward_unit placer_dhr
 include flow/flow.mk
 include flow/placer_dhr/top.mk
 
-.PHONY: all model-test cases cases-check design-check xcheck bench mutants early ci signoff \
+.PHONY: all model-test cases cases-check design-check xcheck bench bench-forward-ports mutants early ci signoff \
 	scan scan-negative ir flat-timing flat-timing-negative shift-proof shift-proof-negative check-final \
 	handoff handoff-negative \
 	check-final-plane_engine check-final-forward_unit check-final-placer_dhr \
@@ -91,6 +91,31 @@ bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
+
+# The forward unit's bench at its own ports is an extra bench, which sign-off's
+# bench check does not run, so it is built and run here. The kit's fakeram
+# model ORs each write into the old word, so the copy writes the word alone, as
+# sign-off's model does. The clock gate cell takes the four-state check's model.
+FORWARD_PORTS = $(BUILD_ROOT)/bench_forward_ports
+FORWARD_JSON = designs/forward_unit.json
+
+bench-forward-ports:
+	rm -rf $(FORWARD_PORTS)
+	mkdir -p $(FORWARD_PORTS)
+	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(FORWARD_PORTS)/fakeram_256x128.v
+	grep -q "<= *(wd_in) *;" $(FORWARD_PORTS)/fakeram_256x128.v
+	files=$$(python3 -c "import json; print(' '.join(json.load(open('$(FORWARD_JSON)'))['files']))") && \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+		--x-initial unique --x-assign unique --top-module forward_unit_tb -Mdir $(FORWARD_PORTS)/obj \
+		$$files tests/xcheck/ICGx1_ASAP7_75t_R.sv $(FORWARD_PORTS)/fakeram_256x128.v tb/forward_unit_tb.sv \
+		> $(FORWARD_PORTS)/build.log 2>&1 || { tail -n 20 $(FORWARD_PORTS)/build.log; exit 1; }
+	period=$$(python3 -c "import json; print(json.load(open('$(FORWARD_JSON)'))['clocks'][0]['period_ns'])") && \
+	timeout 60 $(FORWARD_PORTS)/obj/Vforward_unit_tb +verilator+seed+1 +case=forward_ports +period_ns=$$period \
+		> $(FORWARD_PORTS)/run.log 2>&1; status=$$?; \
+	cat $(FORWARD_PORTS)/run.log; \
+	[ $$status -eq 0 ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal\|readmem file not found" $(FORWARD_PORTS)/run.log && \
+	[ "$$(grep -v '^- \|^ *$$' $(FORWARD_PORTS)/run.log | tail -n 1)" = "BENCH PASS" ]
 
 mutants: $(addprefix mutants-,$(LEVELS))
 

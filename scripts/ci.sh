@@ -59,6 +59,9 @@ for level in plane_engine forward_unit placer_dhr; do
   step "function_$level" verdict "$LOGS/function_$level.out"
 done
 
+# FORWARD UNIT AT ITS PORTS
+step bench_forward_ports make bench-forward-ports BUILD_ROOT="$BUILD_ROOT"
+
 # FOUR-STATE SIMULATION
 step xcheck make xcheck
 

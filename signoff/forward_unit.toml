@@ -65,3 +65,10 @@ load_ff = 10.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "a common partition port; the clock gates' test enable is scan_en"
+
+# Bench at the partition's own ports
+[[extra_bench]]
+top = "forward_unit_tb"
+files = ["tb/forward_unit_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=forward_ports"]
