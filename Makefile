@@ -23,8 +23,10 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
+# A case file that the generator writes and git does not hold fails too.
 cases-check: cases
 	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; exit 1; }
 
 design-check:
 	python3 scripts/design_json.py --check
