@@ -8,6 +8,24 @@ are judged at the top's ports. These notes give the surviving mutants for
 which no test at the ports can exist, with the argument for each. A survivor
 that a test can reach gets a test instead.
 
+Forward unit at its own ports
+-----------------------------
+
+The top's parser cannot offer a pixel in the first cycles after a core reset,
+so the forward unit's pixel port is also tested alone (``forward_unit_tb``,
+case ``forward_ports``). The bench offers pixel 0 from the first cycle after
+``core_rst_n`` rises and holds it until ``pixel_ready`` takes it, then sends
+the other 16,383 pixels one per cycle. It checks ``pixel_ready`` in every
+cycle, each of the 1,024 spectrum words against the model, and
+``spectrum_done`` 8,512 cycles after the last pixel. The forward unit before
+commit c60faae fails it, since it took pixel 0 in each of the two cycles in
+which ``pixel_ready`` was 0.
+
+The command's bench check does not run an extra bench, so ``make
+bench-forward-ports`` runs it in CI. Its runs count for the forward unit's
+mutants and coverage. It covers one frame with one pair of offsets, without
+gaps in ``pixel_valid``, ``frame_abort`` or a second frame.
+
 Surviving mutants
 -----------------
 
@@ -39,11 +57,6 @@ Surviving mutants
      - ``plane_engine.sv:265``
      - The sums are equal whenever ``sum_valid`` is high. The top captures them
        only on ``sum_valid`` and uses them only after all four engines report.
-   * - forward_unit 19
-     - ``forward_unit.sv:339``, a stray ``spectrum_write`` on reset or abort
-     - The stray word lands in the aborted frame's half, or in half 0 after a
-       reset. That half is free or being filled, never the one searched, and
-       every frame rewrites all 1,024 words before its spectrum is complete.
    * - forward_unit 27
      - ``forward_fft_stage.sv:252``, stage-1 positive saturation gives 0x7FFE
      - Saturation needs a stage-1 input of at least 32,767.1. Row inputs reach
@@ -56,21 +69,23 @@ Surviving mutants
      - a pixel accepted, or a frame started, outside its states
      - The top sends pixels only for an accepted frame, starts a frame only
        after ``spectrum_done``, clears ``pixel_valid`` on release and holds the
-       next first pixel back past an abort.
+       next first pixel back past an abort. At the unit's own ports the
+       interface allows ``pixel_valid`` only for the pixels of an accepted
+       frame, the first of them with ``pixel_first``.
    * - forward_unit 91
-     - ``forward_unit.sv:288``
+     - ``forward_unit.sv:291``
      - ``block`` is read only while ``output_active`` is set, which an abort or
        a reset clears, and a frame start zeroes it first. The top uses
        ``spectrum_address`` only with a write.
    * - forward_unit 105
-     - ``forward_unit.sv:279``
+     - ``forward_unit.sv:282``
      - During the skip windows only slot 0 is reloaded, and the real position-0
        output overwrites it. No write is added, and the top samples
        ``spectrum_data`` only on ``spectrum_write``.
-   * - placer_dhr 99 (97 before commit 5ac3b06)
-     - ``forward_unit.sv:279`` (``skip_count == 8'd0`` stuck at 1)
+   * - placer_dhr 100
+     - ``forward_unit.sv:282`` (``skip_count == 8'd0`` stuck at 1)
      - Shown equal at the top's ports by a bounded proof.
-   * - placer_dhr 109 (106 before commit 5ac3b06)
+   * - placer_dhr 110
      - ``pixel_unpacker.sv:133`` (the skid register's hold)
      - The skid register never holds a word in this design, since the forward
        unit is ready for every pixel of an accepted frame. The argument stands
@@ -86,3 +101,7 @@ Tests added for survivors
   mutant 107).
 - The ``overflow`` case delivers headers back to back behind cut frames, so a
   parser without its one-cycle hold after a register write fails it (DR-17).
+- The ``forward_ports`` case checks the forward unit's outputs while
+  ``core_rst_n`` is low, which catches a stray ``spectrum_write`` on reset
+  (forward mutant 19, ``forward_unit.sv:342``), a survivor while the unit was
+  tested only inside the top.

@@ -58,8 +58,8 @@ named (runs/index.rst), function figures from the CI run named in the table.
 |---|---|---|---|
 | bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 5ca0131 |
 | longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 5ca0131, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 93% / 80% | mutant runs of commit 9ca27dc (top, forward unit) and eccb5a7 (engine) |
-| RTL coverage, lines / branches | 90% / 90% | top 98.2% / 95.9%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 9ca27dc (top, forward unit), CI (engine) |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of commit 2933389 (top, forward unit) and eccb5a7 (engine) |
+| RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 2933389 (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R45 `make signoff`, commit 8b284e7 (R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
 | forward unit setup at SS, sign-off | at least 0 | +4.3 ps into FFT stage 2's multiplier | R45 `make signoff`, commit 8b284e7 (R42 at commit 0aa6cef the same; R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
@@ -102,7 +102,7 @@ to meet the estimates.
 
 The RTL is frozen at commit f632be4 (the register station on the parser's
 write, DR-17). Later RTL changes need a reason from a report, a review or a
-failing test. Four have been made since: the receive slice between the FIFO
+failing test. Five have been made since: the receive slice between the FIFO
 and the parser (DR-18, commit a34e877), for the take loop's -68.5 ps at the
 top's placement (R13), the registered `S2` of the variance numerator
 (commit 5ac3b06), for the -120.3 ps from the plane select into the divider at
@@ -111,7 +111,10 @@ stages (commit 9ca27dc), for the register comparison with the RTL, which
 failed on 459 registers whose names synthesis had changed when it took the
 unpacked lines for memories (R21, R22), and the variance unit's load without
 a select or compare over the engines (DR-29, commit ea8889a), for the
--30.7 ps into its dark flag at the top's sign-off (R23, R32). At freeze the engine measures 127.98 x 165.24 um
+-30.7 ps into its dark flag at the top's sign-off (R23, R32), and the forward
+unit's pixel register loaded only with `pixel_ready` (commit c60faae), for a
+pixel that the unit took in the two cycles after its reset while
+`pixel_ready` was 0, which the bench at its own ports shows. At freeze the engine measures 127.98 x 165.24 um
 and the forward unit 152.82 x 259.2 um (R10), and the die that their
 utilizations give is 554.04 x 369.36 um.
 
