@@ -31,15 +31,34 @@ cases-check: cases
 design-check:
 	python3 scripts/design_json.py --check
 
+# ECO PIXEL_READY
+# The frozen RTL stays in rtl/, so that make rebuilds the frozen layouts. The
+# ECO's RTL is a copy with eco/forward_unit_pixel_ready.patch applied, which
+# sign-off's ECO configurations read. The copy is written in a scratch folder
+# and synchronized by content, so that an unchanged file keeps its date and the
+# ECO's synthesis is not redone.
+ECO_COPY = $(BUILD_ROOT)/eco/pixel_ready
+ECO_PATCH = eco/forward_unit_pixel_ready.patch
+
+.PHONY: eco-rtl
+eco-rtl:
+	rm -rf $(ECO_COPY).new
+	mkdir -p $(ECO_COPY).new $(ECO_COPY)
+	cp -r rtl $(ECO_COPY).new/rtl
+	patch -d $(ECO_COPY).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	rsync -rc --delete $(ECO_COPY).new/ $(ECO_COPY)/
+	rm -rf $(ECO_COPY).new
+
 # SIGN-OFF
 # Every level from its RTL to GDS, then the command at each level and the
 # project's own scripts. The partitions are built side by side, each by a
 # make of its own, since the flow's makefile does not run in parallel (with -j
 # it asks for a stage's SDC before writing it). The engine's sign-off follows
-# its flow while the forward unit's ECO runs, and the top is built on both
-# partitions' views beside the forward unit's sign-off. Each step goes on
-# after a failure, so that one run lists every miss, and the target fails if
-# any step failed.
+# its flow while the forward unit's timing ECO runs. The top is built on both
+# partitions' frozen views, beside the forward unit's ECO pixel_ready and its
+# sign-off, and is then signed off with the forward unit's ECO layout. Each
+# step goes on after a failure, so that one run lists every miss, and the
+# target fails if any step failed.
 SIGNOFF_SCRIPTS = scan scan-negative ir flat-timing flat-timing-negative shift-proof shift-proof-negative \
 	check-final check-final-negative xcheck
 
@@ -48,9 +67,10 @@ signoff:
 	( $(MAKE) -k views-plane_engine; flow=$$?; $(MAKE) -k signoff-run-plane_engine || flow=1; exit $$flow ) & engine=$$!; \
 	$(MAKE) -k eco-forward_unit || status=1; \
 	wait $$engine || status=1; \
-	$(MAKE) -k signoff-run-forward_unit & forward=$$!; \
+	( $(MAKE) -k pixel-ready-forward_unit && $(MAKE) -k signoff-run-forward_unit ) & forward=$$!; \
 	$(MAKE) -k views-placer_dhr || status=1; \
 	wait $$forward || status=1; \
+	$(MAKE) -k pixel-ready-placer_dhr || status=1; \
 	$(MAKE) -k signoff-run-placer_dhr || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
@@ -58,24 +78,26 @@ signoff:
 signoff-plane_engine: views-plane_engine
 	$(MAKE) signoff-run-plane_engine
 
-# The forward unit stands as its ECO variant.
+# The forward unit stands as its ECO pixel_ready, on its timing ECO.
 signoff-forward_unit: eco-forward_unit
+	$(MAKE) pixel-ready-forward_unit
 	$(MAKE) signoff-run-forward_unit
 
-# The top reads the forward unit's ECO views, which its ECO target writes, and
-# stands as its own ECO variant, which its views target builds.
+# The top is built on the forward unit's timing ECO views, which its ECO
+# target writes, and stands as its ECO pixel_ready.
 signoff-placer_dhr: signoff-plane_engine signoff-forward_unit views-placer_dhr
+	$(MAKE) pixel-ready-placer_dhr
 	$(MAKE) signoff-run-placer_dhr
 
 # The command alone, on the databases that stand.
 signoff-run-plane_engine:
 	signoff run signoff/plane_engine.toml -j 4 --record --out $(SIGNOFF_OUT)/plane_engine
 
-signoff-run-forward_unit:
-	signoff run signoff/forward_unit.toml -D variant=eco -j 4 --record --out $(SIGNOFF_OUT)/forward_unit
+signoff-run-forward_unit: eco-rtl
+	signoff run signoff/forward_unit_pixel_ready.toml -j 4 --record --out $(SIGNOFF_OUT)/forward_unit
 
-signoff-run-placer_dhr:
-	signoff run signoff/placer_dhr.toml -D variant=$(VARIANT_placer_dhr) -j 8 --record --out $(SIGNOFF_OUT)/placer_dhr
+signoff-run-placer_dhr: eco-rtl
+	signoff run signoff/placer_dhr_pixel_ready.toml -j 8 --record --out $(SIGNOFF_OUT)/placer_dhr
 
 # One target a level, so that make -k checks every level after a failure.
 check-final: check-final-plane_engine check-final-forward_unit check-final-placer_dhr
@@ -89,19 +111,24 @@ check-final-placer_dhr:
 		--odb $(ORFS_RESULTS)/placer_dhr/$(VARIANT_placer_dhr)/6_final.odb
 
 # FUNCTION
-bench: $(addprefix bench-,$(LEVELS))
+# The configurations that stand: the engine, and the forward unit and the top
+# with ECO pixel_ready. The frozen configurations run by name as well.
+CONFIGS = plane_engine forward_unit_pixel_ready placer_dhr_pixel_ready
 
-bench-%:
+bench: $(addprefix bench-,$(CONFIGS))
+
+bench-%: eco-rtl
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
 
 # The forward unit's bench at its own ports is an extra bench, which sign-off's
-# bench check does not run, so it is built and run here. The kit's fakeram
-# model ORs each write into the old word, so the copy writes the word alone, as
-# sign-off's model does. The clock gate cell takes the four-state check's model.
+# bench check does not run, so it is built and run here, on the ECO's RTL. The
+# kit's fakeram model ORs each write into the old word, so the copy writes the
+# word alone, as sign-off's model does. The clock gate cell takes the
+# four-state check's model.
 FORWARD_PORTS = $(BUILD_ROOT)/bench_forward_ports
-FORWARD_JSON = designs/forward_unit.json
+FORWARD_JSON = designs/forward_unit_pixel_ready.json
 
-bench-forward-ports:
+bench-forward-ports: eco-rtl
 	rm -rf $(FORWARD_PORTS)
 	mkdir -p $(FORWARD_PORTS)
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
@@ -119,14 +146,15 @@ bench-forward-ports:
 	[ $$status -eq 0 ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal\|readmem file not found" $(FORWARD_PORTS)/run.log && \
 	[ "$$(grep -v '^- \|^ *$$' $(FORWARD_PORTS)/run.log | tail -n 1)" = "BENCH PASS" ]
 
-mutants: $(addprefix mutants-,$(LEVELS))
+mutants: $(addprefix mutants-,$(CONFIGS))
 
-mutants-%:
+mutants-%: eco-rtl
 	signoff run signoff/$*.toml --only mutants,coverage -j 4 --out $(SIGNOFF_OUT)/$*.mutants
 
 # FOUR-STATE SIMULATION
-xcheck:
-	XCHECK_BUILD=$(BUILD_ROOT)/xcheck tests/xcheck/run.sh
+# On the ECO's RTL, the design that stands.
+xcheck: eco-rtl
+	XCHECK_BUILD=$(BUILD_ROOT)/xcheck tests/xcheck/run.sh $(ECO_COPY)/rtl
 
 # SCAN SHIFT
 # Every chain of a level's final netlist is flushed in shift mode; the top
@@ -135,8 +163,8 @@ ORFS_RESULTS = $(BUILD_ROOT)/orfs/results/asap7
 ORFS_REPORTS_ROOT = $(BUILD_ROOT)/orfs/reports/asap7
 # The database that stands at each level.
 VARIANT_plane_engine = base
-VARIANT_forward_unit = eco
-VARIANT_placer_dhr = eco
+VARIANT_forward_unit = pixel_ready
+VARIANT_placer_dhr = pixel_ready
 
 scan: scan-plane_engine scan-forward_unit scan-placer_dhr
 

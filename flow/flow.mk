@@ -61,21 +61,40 @@ $(addprefix final-,$(PARTITIONS)): final-%: route-%
 	$(call ORFS,$*) finish
 	$(call STAGE_REPORT,$*,6_final)
 
-# Timing ECO on the routed database, as the variant eco, which then takes the
-# flow's final report and GDS merge.
+# The flow's final report, GDS merge and views of an ECO variant from its
+# 6_1_fill.odb and 6_1_fill.sdc.
+define FINISH_VARIANT
+$(call ORFS,$(1)) FLOW_VARIANT=$(2) do-6_report
+$(call ORFS,$(1)) FLOW_VARIANT=$(2) $(FLOW_BUILD)/orfs/objects/asap7/$(1)/$(2)/klayout.lyt
+$(call ORFS,$(1)) FLOW_VARIANT=$(2) do-gds-merged
+cp $(FLOW_BUILD)/orfs/results/asap7/$(1)/$(2)/6_1_merged.gds $(FLOW_BUILD)/orfs/results/asap7/$(1)/$(2)/6_final.gds
+cp $(FLOW_BUILD)/orfs/results/asap7/$(1)/$(2)/6_1_fill.sdc $(FLOW_BUILD)/orfs/results/asap7/$(1)/$(2)/6_final.sdc
+$(call ORFS,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \
+	REPORT_STAGE=6_final REPORT_NAME=$(2) RUN_LOG_NAME_STEM=report_$(2)
+$(foreach corner,$(VIEW_CORNERS),$(call ORFS,$(1)) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(FLOW_REPO)/flow/write_views.tcl \
+	VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+endef
+
+# Timing ECO on the routed database, as the variant eco.
 ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/$(1)/eco
 $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/eco.tcl \
 		ECO_SOURCE=$(FLOW_BUILD)/orfs/results/asap7/$*/base RUN_LOG_NAME_STEM=6_eco
-	$(call ORFS,$*) FLOW_VARIANT=eco do-6_report
-	$(call ORFS,$*) FLOW_VARIANT=eco $(FLOW_BUILD)/orfs/objects/asap7/$*/eco/klayout.lyt
-	$(call ORFS,$*) FLOW_VARIANT=eco do-gds-merged
-	cp $(call ECO_RESULTS,$*)/6_1_merged.gds $(call ECO_RESULTS,$*)/6_final.gds
-	cp $(call ECO_RESULTS,$*)/6_1_fill.sdc $(call ECO_RESULTS,$*)/6_final.sdc
-	$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/report_stage.tcl \
-		REPORT_STAGE=6_final REPORT_NAME=eco RUN_LOG_NAME_STEM=report_eco
-	$(foreach corner,$(VIEW_CORNERS),$(call ORFS,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPO)/flow/write_views.tcl \
-		VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(call FINISH_VARIANT,$*,eco)
+
+# ECO pixel_ready on the forward unit's timing ECO layout, which make
+# eco-forward_unit writes, as the variant pixel_ready. The ECO's RTL is
+# synthesized in the same variant, as the netlist that the layout is proved
+# equal to.
+.PHONY: synth-pixel-ready pixel-ready-forward_unit
+synth-pixel-ready: eco-rtl
+	$(call ORFS,forward_unit) FLOW_VARIANT=pixel_ready synth \
+		VERILOG_FILES="$$(python3 $(FLOW_REPO)/flow/rtl_files.py $(FLOW_BUILD)/eco/pixel_ready/rtl forward_unit)"
+
+pixel-ready-forward_unit: synth-pixel-ready
+	$(call ORFS,forward_unit) FLOW_VARIANT=pixel_ready run RUN_SCRIPT=$(FLOW_REPO)/eco/forward_unit_pixel_ready.tcl \
+		ECO_SOURCE=$(call ECO_RESULTS,forward_unit) RUN_LOG_NAME_STEM=6_eco
+	$(call FINISH_VARIANT,forward_unit,pixel_ready)
 
 # The ECO's routing check must fail on a copy of the forward unit's ECO layout
 # in which one M3 wire is drawn 5 nm past the corner of another net's wire,
@@ -108,10 +127,10 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 # A partition's set, copied from a finished run and never rebuilt here:
 # layout, abstract, timing views at SS, TT and FF, netlist, parasitics and the
 # constraints of both modes. The kit has one RC set, so the flow extracts one
-# SPEF, which serves every corner. The forward unit stands as its ECO variant.
+# SPEF, which serves every corner. The forward unit stands as its ECO pixel_ready.
 HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_VARIANT_plane_engine = base
-HANDOFF_VARIANT_forward_unit = eco
+HANDOFF_VARIANT_forward_unit = pixel_ready
 HANDOFF_SOURCE = $(FLOW_BUILD)/orfs/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 $(addprefix handoff-,$(PARTITIONS)): handoff-%:

@@ -47,16 +47,23 @@ step cases make cases-check
 step design_json make design-check
 
 # FUNCTION AT EVERY LEVEL
-# The three levels run side by side, four cores each; each verdict is judged
-# after all have ended.
-for level in plane_engine forward_unit placer_dhr; do
-  signoff_step "$LOGS/function_$level" "signoff/$level.toml" \
+# The configurations that stand run side by side, four cores each: the
+# engine, and the forward unit and the top with ECO pixel_ready, on the ECO's
+# RTL copy. Each verdict is judged after all have ended. The frozen RTL's
+# configurations then run their benches.
+step eco_rtl make eco-rtl BUILD_ROOT="$BUILD_ROOT"
+for config in plane_engine forward_unit_pixel_ready placer_dhr_pixel_ready; do
+  signoff_step "$LOGS/function_$config" "signoff/$config.toml" \
     --only lock,design,bench,mutants,coverage -j 4 \
-    --out "$BUILD_ROOT/signoff/$level.function" > /dev/null 2>&1 &
+    --out "$BUILD_ROOT/signoff/$config.function" > /dev/null 2>&1 &
 done
 wait
-for level in plane_engine forward_unit placer_dhr; do
-  step "function_$level" verdict "$LOGS/function_$level.out"
+for config in plane_engine forward_unit_pixel_ready placer_dhr_pixel_ready; do
+  step "function_$config" verdict "$LOGS/function_$config.out"
+done
+for config in forward_unit placer_dhr; do
+  step "bench_frozen_$config" signoff_step "$LOGS/bench_frozen_$config" "signoff/$config.toml" \
+    --only lock,design,bench --out "$BUILD_ROOT/signoff/$config.bench"
 done
 
 # FORWARD UNIT AT ITS PORTS

@@ -41,6 +41,10 @@ RUNS = [
 
 CLOCK = {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}
 
+# ECO pixel_ready: the frozen RTL with its patch applied, in the copy that make
+# writes (make eco-rtl)
+ECO_RTL = "build/eco/pixel_ready/rtl/"
+
 
 def sources(modules):
     return ["rtl/%s.sv" % name for name in modules]
@@ -83,6 +87,13 @@ def partition(top, own, macros, instance):
     return design(top, own_files, reset, bench(PACKAGES + rest, instance), macros)
 
 
+def eco(entry):
+    copy = json.loads(json.dumps(entry))
+    copy["files"] = [path.replace("rtl/", ECO_RTL, 1) for path in copy["files"]]
+    copy["bench"]["files"] = [path.replace("rtl/", ECO_RTL, 1) for path in copy["bench"]["files"]]
+    return copy
+
+
 def main():
     everything = sources(TOP + FORWARD + ENGINE + COMMON)
     top_reset = {"port": "core_rst_n", "active": "low", "sync": False}
@@ -97,6 +108,8 @@ def main():
         "designs/forward_unit.json": partition("forward_unit", FORWARD, ["fakeram_256x128"],
                                                "dut.u_forward"),
     }
+    outputs["designs/forward_unit_pixel_ready.json"] = eco(outputs["designs/forward_unit.json"])
+    outputs["designs/placer_dhr_pixel_ready.json"] = eco(outputs["design.json"])
     check = "--check" in sys.argv
     stale = []
     for name, content in outputs.items():

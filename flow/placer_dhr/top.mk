@@ -38,11 +38,30 @@ floorplan-placer_dhr: synth-placer_dhr
 
 # The subsystem's own views for chip integration, one corner a session, from
 # the ECO variant that stands as the top's layout.
-TOP_VARIANT = eco
+TOP_VARIANT = pixel_ready
+TOP_VIEWS = $(foreach corner,slow typ fast,$(TOP_ORFS) FLOW_VARIANT=$(1) FORWARD_UNIT_VARIANT=$(2) run \
+	RUN_SCRIPT=$(TOP_REPO)/flow/write_views.tcl VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 views-placer_dhr: eco-placer_dhr
-	$(foreach corner,slow typ fast,$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) run \
-		RUN_SCRIPT=$(TOP_REPO)/flow/write_views.tcl VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(call TOP_VIEWS,eco,eco)
+
+# ECO pixel_ready changes the forward unit alone. The top's layout stays its
+# timing ECO's, copied as the variant pixel_ready, whose GDS merges the
+# forward unit's ECO layout and whose views read the forward unit's ECO
+# views.
+TOP_PIXEL_READY = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/pixel_ready
+
+.PHONY: pixel-ready-placer_dhr
+pixel-ready-placer_dhr:
+	rm -rf $(TOP_PIXEL_READY)
+	mkdir -p $(TOP_PIXEL_READY)
+	cp $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc,$(TOP_ECO)/$(file)) \
+		$(TOP_PIXEL_READY)/
+	$(TOP_ORFS) FLOW_VARIANT=pixel_ready FORWARD_UNIT_VARIANT=pixel_ready \
+		$(TOP_BUILD)/orfs/objects/asap7/placer_dhr/pixel_ready/klayout.lyt
+	$(TOP_ORFS) FLOW_VARIANT=pixel_ready FORWARD_UNIT_VARIANT=pixel_ready do-gds-merged
+	cp $(TOP_PIXEL_READY)/6_1_merged.gds $(TOP_PIXEL_READY)/6_final.gds
+	$(call TOP_VIEWS,pixel_ready,pixel_ready)
 
 # The subsystem's set for chip integration, copied from a finished run and
 # never rebuilt here: the top's own files as for a partition, the PHY views,
