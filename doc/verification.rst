@@ -17,17 +17,22 @@ case ``forward_ports``). The bench offers pixel 0 from the first cycle after
 ``core_rst_n`` rises and holds it until ``pixel_ready`` takes it, then sends
 the other 16,383 pixels one per cycle. It checks ``pixel_ready`` in every
 cycle, each of the 1,024 spectrum words against the model, and
-``spectrum_done`` 8,512 cycles after the last pixel. The forward unit before
-commit c60faae fails it, since it took pixel 0 in each of the two cycles in
-which ``pixel_ready`` was 0.
+``spectrum_done`` 8,512 cycles after the last pixel. The frozen RTL fails
+it, since it takes pixel 0 in each of the two cycles in which ``pixel_ready``
+is 0 (``make bench-forward-ports FORWARD_JSON=designs/forward_unit.json``
+shows it). The RTL of ECO pixel_ready passes it.
 
 The command's bench check does not run an extra bench, so ``make
-bench-forward-ports`` runs it in CI. Its runs count for the forward unit's
-mutants and coverage. It covers one frame with one pair of offsets, without
-gaps in ``pixel_valid``, ``frame_abort`` or a second frame.
+bench-forward-ports`` runs it in CI, on the ECO's RTL. Its runs count for the
+mutants and coverage of the forward unit's ECO configuration. It covers one
+frame with one pair of offsets, without gaps in ``pixel_valid``,
+``frame_abort`` or a second frame.
 
 Surviving mutants
 -----------------
+
+Lines of ``forward_unit.sv`` are those of the ECO's RTL copy, three lines on
+from the frozen file.
 
 .. list-table::
    :header-rows: 1

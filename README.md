@@ -102,7 +102,7 @@ to meet the estimates.
 
 The RTL is frozen at commit f632be4 (the register station on the parser's
 write, DR-17). Later RTL changes need a reason from a report, a review or a
-failing test. Five have been made since: the receive slice between the FIFO
+failing test. Four have been made since: the receive slice between the FIFO
 and the parser (DR-18, commit a34e877), for the take loop's -68.5 ps at the
 top's placement (R13), the registered `S2` of the variance numerator
 (commit 5ac3b06), for the -120.3 ps from the plane select into the divider at
@@ -111,12 +111,33 @@ stages (commit 9ca27dc), for the register comparison with the RTL, which
 failed on 459 registers whose names synthesis had changed when it took the
 unpacked lines for memories (R21, R22), and the variance unit's load without
 a select or compare over the engines (DR-29, commit ea8889a), for the
--30.7 ps into its dark flag at the top's sign-off (R23, R32), and the forward
-unit's pixel register loaded only with `pixel_ready` (commit c60faae), for a
-pixel that the unit took in the two cycles after its reset while
-`pixel_ready` was 0, which the bench at its own ports shows. At freeze the engine measures 127.98 x 165.24 um
+-30.7 ps into its dark flag at the top's sign-off (R23, R32). At freeze the engine measures 127.98 x 165.24 um
 and the forward unit 152.82 x 259.2 um (R10), and the die that their
 utilizations give is 554.04 x 369.36 um.
+
+## ECO pixel_ready
+
+The forward unit took a pixel in the two cycles after its reset while
+`pixel_ready` was 0, which the bench at its own ports shows. The fix is an
+ECO on the signed-off layouts, so `rtl/` keeps the frozen RTL and make
+rebuilds the frozen databases from it:
+
+- `eco/forward_unit_pixel_ready.patch` registers `pixel_valid` with
+  `pixel_ready`. `make eco-rtl` applies it to a copy of `rtl/` in
+  `build/eco/pixel_ready/rtl`, which the ECO's synthesis, the benches,
+  mutants, coverage and the four-state simulation read.
+- `eco/forward_unit_pixel_ready.tcl` (`make pixel-ready-forward_unit`) adds
+  one AND2 ahead of the D pin of `pixel_valid_q` on the forward unit's
+  timing-ECO layout, in the filler sites nearest that pin, and routes only
+  the nets of the gate and its neighbours again.
+- The top's layout is unchanged. `make pixel-ready-placer_dhr` copies it as
+  the variant pixel_ready, merges the forward unit's ECO layout into its GDS
+  and writes its views from the forward unit's ECO views.
+- `signoff/forward_unit_pixel_ready.toml` and
+  `signoff/placer_dhr_pixel_ready.toml` sign the ECO off with the same
+  limits, a `[frozen]` table against the timing-ECO layouts and goals on
+  the cells added and moved. `make signoff` runs them in place of the
+  frozen configurations.
 
 ## Open items
 
@@ -241,11 +262,13 @@ with NumPy, and ImageMagick for the run pictures.
 |---|---|
 | `make model-test` | the model's self-checks |
 | `make cases-check` | regenerates the case files and fails if they change |
-| `make bench-LEVEL` | `signoff run --only lock,design,bench` at one level |
-| `make mutants-LEVEL` | mutants and coverage at one level |
+| `make bench-CONFIG` | `signoff run --only lock,design,bench` on one configuration (`make bench`: the engine's and the ECO's) |
+| `make mutants-CONFIG` | mutants and coverage on one configuration |
+| `make bench-forward-ports` | the bench at the forward unit's own ports, on the ECO's RTL |
 | `make xcheck` | the four-state reset simulation |
 | `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | the flow to a stage, with a report of each stage in `build/LEVEL` |
-| `make eco-forward_unit`, `make eco-placer_dhr` | timing ECO on the routed forward unit and top (variant eco, which stands as their layout) |
+| `make eco-forward_unit`, `make eco-placer_dhr` | timing ECO on the routed forward unit and top (variant eco) |
+| `make eco-rtl`, `make pixel-ready-forward_unit`, `make pixel-ready-placer_dhr` | ECO pixel_ready: the ECO's RTL copy, and the forward unit's and the top's variant pixel_ready, which stand as their layouts |
 | `make views-LEVEL` | LEF and Liberty at three corners |
 | `make handoff` | every level's hand-off set in `build/handoff` from a finished run, checked file by file (`make handoff-negative`: the check on a damaged copy, where it must fail) |
 | `make scan`, `make ir`, `make flat-timing`, `make check-final` | the project's own sign-off scripts on the final data |
@@ -254,8 +277,9 @@ with NumPy, and ImageMagick for the run pictures.
 | `make ci` | the CI steps, as `.ci/run` calls them |
 
 The test command is `make ci` (through `.ci/run`). It runs the model and case
-checks, lock, design, bench, mutants and coverage at every level, the
-four-state simulation, the flow through placement of the plane engine with the
+checks, lock, design, bench, mutants and coverage on the engine's and the
+ECO's configurations (and the frozen configurations' benches), the bench at
+the forward unit's ports, the four-state simulation, the flow through placement of the plane engine with the
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
 must fail), a negative case of the shift exception proof, and `signoff run
