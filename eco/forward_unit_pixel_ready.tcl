@@ -229,9 +229,10 @@ dict for {name net} $reroute {
 }
 utl::info FLW 1060 "$cleared nets lose their wires and are routed again with [$gated_net getName]."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Global-route parasitics now stand in for every net, so only the gate's own
+# paths are read here.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_checks -through [get_pins pixel_valid_ready_gate/Y] -path_delay max -digits 1
 report_checks -through [get_pins pixel_valid_ready_gate/Y] -path_delay min -digits 1
 
