@@ -3,9 +3,8 @@
 # writes it: one AND2 ahead of the D pin of pixel_valid_q, fed by the D pin's
 # net and by the true output of the pixel_ready register. The gate takes the
 # filler sites nearest that D pin, every other cell stays where it is, and
-# only the nets on the gate and on its neighbours are routed again. The
-# result is the variant's 6_1_fill.odb, from which the flow's final report
-# and GDS merge run as usual.
+# the block is routed again on that placement. The result is the variant's
+# 6_1_fill.odb, from which the flow's final report and GDS merge run as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(ECO_SOURCE)
@@ -180,14 +179,6 @@ foreach row [$block getRows] {
 }
 
 # CONNECT
-# Global routes of the layout as it stands, so that only the changed nets are
-# routed again.
-source $::env(FASTROUTE_TCL)
-if {![grt::have_routes]} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_base.rpt
-}
-global_route -start_incremental
-
 set gate [odb::dbInst_create $block $master pixel_valid_ready_gate]
 $gate setOrient $orient
 $gate setLocation $gate_x $gate_y
@@ -203,32 +194,21 @@ utl::info FLW 1059 "Gate [$gate getName] at ([format %.3f [$block dbuToMicrons $
 check_placement -verbose
 
 # REROUTE
-# The two nets that the gate joins, and every net on a cell within a micron
-# across or a row above and below it, lose their wires, so that the router
-# reaches the neighbours' pins afresh (as the top's ECO does, R38).
-set box [$gate getBBox]
-set reach [$block micronsToDbu 1.0]
-set reroute [dict create [$valid_net getName] $valid_net [$ready_net getName] $ready_net]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  set other [$inst getBBox]
-  if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-  if {[$other yMax] < [$box yMin] - $row_height || [$other yMin] > [$box yMax] + $row_height} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set reroute [$net getName] $net
-  }
-}
+# Every signal net loses its wires and the block is routed again from global
+# routing on the unchanged placement, as the timing ECO routes it. A route of
+# only the gate's nets and its neighbours' over the other wires stopped on the
+# SE pin of an FFT delay-line register that the ECO had not touched, which had
+# no access point left (DRT-1231, R49).
 set cleared 0
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-utl::info FLW 1060 "$cleared nets lose their wires and are routed again with [$gated_net getName]."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+utl::info FLW 1060 "$cleared nets lose their wires and are routed again."
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Global-route parasitics now stand in for every net, so only the gate's own
 # paths are read here.
@@ -238,7 +218,6 @@ report_checks -through [get_pins pixel_valid_ready_gate/Y] -path_delay min -digi
 
 # DETAILED ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-pin_access
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
