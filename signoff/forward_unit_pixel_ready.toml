@@ -13,8 +13,6 @@ gds = "build/orfs/results/asap7/forward_unit/pixel_ready/6_final.gds"
 [frozen]
 start = "build/orfs/results/asap7/forward_unit/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "the filler cells in the added gate's sites are removed, and the sites left over are filled again"
 
 [[goal]]
 figure = "cells_added"
