@@ -37,9 +37,12 @@ Steps
    * - forward unit ECO pixel_ready, first form
      - 08:15 to 08:47
      - the gate in two fillers' sites 0.31 um from the D pin, 8 nets rerouted over the other wires; the router stopped in its second pass (below)
-   * - forward unit ECO pixel_ready, whole route
-     - 08:48 to
-     - 
+   * - forward unit ECO pixel_ready, whole route, final report and views
+     - 08:48 to 09:57
+     - 63,206 nets routed again, 0 violations; the route check's 600 markers found again in none of 158 windows; report hold +30.1 ps
+   * - forward unit sign-off, ECO configuration
+     - 10:05 to 10:36
+     - SIGNOFF PASS, 29 passed; setup +0.5 ps, hold +1.7 ps at FF, port skew 23.3 ps, IR 0.856% (R45, frozen configuration: +4.3 ps, +2.8 ps, 26.2 ps, 0.85%)
    * - top synthesis to global routing
      - 08:15 to 08:58
      - placed hold +6.2 ps, tree stage report -67.3 ps and -49.1 ps, global routing setup at least 0, hold +15.9 ps (R45 the same)
@@ -64,3 +67,52 @@ timing ECO does in every run.
 
 The trial on the base layout was stopped at 07:40, when it and the timing
 ECO's router together held 45 of the 47 GB.
+
+The ECO's sign-off
+------------------
+
+The first sign-off of the ECO configuration listed the filler cells as an
+exception of the frozen check, and the check failed on it, since it does not
+count filler cells as placed cells::
+
+  FAIL  frozen       6 of 7 items passed, 107 s
+          fail listed: 1 frozen.except names that match no change: FILLER*
+
+Every kept item had passed. The exception was taken out (commit 00b8cd9),
+that sign-off stopped, and the configuration signed off again from the
+start::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  goals        3 of 3 items passed
+  SIGNOFF PASS forward_unit-pixel_ready: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R45, timing ECO
+     - R49, ECO pixel_ready
+   * - setup at SS
+     - +4.3 ps into FFT stage 2's multiplier
+     - +0.5 ps, ``u_fft.g_stage[3]`` ``operand_real[12]`` into ``u_multiplier.high[0][22]``
+   * - hold at FF
+     - +2.8 ps, ``core_rst_n`` into the reset register
+     - +1.7 ps, ``pixel_data[0]`` into ``pixel_data_q[0]``
+   * - port skew at SS
+     - 26.2 ps
+     - 23.3 ps
+   * - IR drop, the command's
+     - 0.85%
+     - VDD 0.856%, VSS 0.815%
+   * - cell area
+     - 8,380.3 um2
+     - 8,380.4 um2
+   * - frozen check
+     - 
+     - ports, placement, clock tree, pins, pin order and outline unchanged; 1 cell added, 0 moved or removed, 27,302 nets rerouted
+
+With the whole route the worst setup slack fell by 3.8 ps, on a path that
+does not pass the gate: the gate's own paths had +280.4 ps of setup and +27.1 ps of hold on
+global-route parasitics.
+
+.. image:: images/r49_forward_unit_pixel_ready.png

@@ -12,17 +12,19 @@ a PHY black box.
 
 ![placer_dhr routed with its ECO, run R44 (commit cda15e8)](runs/images/r44_placer_dhr_eco.png)
 
-**Status: not signed off, and release 1.0 has not been made.** R45 is a
-whole `make signoff` of commit 8b284e7 from a clean clone beside the locked
-limits (runs/r45_make_signoff.rst). Both partitions give SIGNOFF PASS, 28
-groups each: the plane engine with setup +15.6 ps, hold +3.9 ps at FF and
-port skew 12.8 ps, the forward unit with +4.3 ps, +2.8 ps and 26.2 ps. The
-top was routed with 0 violations, but its ECO's routing stopped on a pin
-without an access point (DRT-1231) in each of the three sessions that the
-make target allows, and again in a fourth one run by hand, each time at
-another flop's scan or data pin. So R45 has no sign-off of
-the top, and the top's figures below are those of R44 and R47 (on R38's
-partitions), as each row names.
+**Status: not signed off, and release 1.0 has not been made.** R49
+(runs/r49_eco_pixel_ready.rst) rebuilt the frozen layouts from a clean
+clone of the frozen RTL beside the locked limits, then made ECO pixel_ready
+(below) on the forward unit. The plane engine gives SIGNOFF PASS, 28 groups,
+with setup +15.6 ps, hold +3.9 ps at FF and port skew 12.8 ps, as in R45.
+The forward unit with ECO pixel_ready gives SIGNOFF PASS, 29 groups, with
+setup +0.5 ps, hold +1.7 ps at FF and port skew 23.3 ps, against R45's
+frozen forward unit at +4.3 ps, +2.8 ps and 26.2 ps. R49's top was routed
+with 0 violations, as in R45, and its ECO's first routing session stopped on
+the same scan pin without an access point as R45's (DRT-1231), so the make
+target routes the ECO's placement whole. When this commit landed that route
+was running, and the top had no sign-off yet. The top's figures below are
+those of R44 and R47 (on R38's partitions), as each row names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
 
@@ -58,16 +60,16 @@ named (runs/index.rst), function figures from the CI run named in the table.
 |---|---|---|---|
 | bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 5ca0131 |
 | longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 5ca0131, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of commit 2933389 (top, forward unit) and eccb5a7 (engine) |
-| RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | runs of commit 2933389 (top, forward unit), CI (engine) |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of the ECO configurations at commit 3251329 (top, forward unit) and of commit eccb5a7 (engine) |
+| RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | runs of the ECO configurations at commit 3251329 (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
-| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R45 `make signoff`, commit 8b284e7 (R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
-| forward unit setup at SS, sign-off | at least 0 | +4.3 ps into FFT stage 2's multiplier | R45 `make signoff`, commit 8b284e7 (R42 at commit 0aa6cef the same; R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
-| forward unit hold, sign-off | at least 0 | +2.8 ps at FF (core_rst_n into the reset register), +19.7 ps at TT, +30.4 ps at SS | R45, as above (R42 the same; R38: +3.4 ps at FF; R23: -4.3 ps at TT) |
-| forward unit port registers near the mean clock arrival | at most 47 ps | 26.2 ps | R45, as above (R42 the same; R38: 25.0 ps; R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
-| forward unit clock slew | at most 60 ps | passes on every clock pin | R45, as above (R42 the same; R38: 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net) |
-| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | R45, as above (R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
-| forward unit register comparison with the RTL | pass | passes | R45, as above (R42, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
+| plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R49, the frozen RTL (R45 `make signoff` of commit 8b284e7 the same; R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
+| forward unit setup at SS, sign-off | at least 0 | +0.5 ps into FFT stage 3's multiplier | R49, ECO pixel_ready (R45's frozen forward unit: +4.3 ps into FFT stage 2's multiplier; R42 at commit 0aa6cef the same; R38: +2.9 ps; R25: -24.4 ps inside FFT stage 3's multiplier) |
+| forward unit hold, sign-off | at least 0 | +1.7 ps at FF (`pixel_data[0]` into its port register), +17.5 ps at TT, +30.1 ps at SS | R49, ECO pixel_ready (R45: +2.8 ps at FF; R42 the same; R38: +3.4 ps at FF; R23: -4.3 ps at TT) |
+| forward unit port registers near the mean clock arrival | at most 47 ps | 23.3 ps | R49, ECO pixel_ready (R45: 26.2 ps; R42 the same; R38: 25.0 ps; R25: 84.3 ps at SS, 33 of 179 over; R23: 91.8 ps) |
+| forward unit clock slew | at most 60 ps | passes on every clock pin (43.3 ps at TT) | R49, ECO pixel_ready (R45 and R42 pass; R38: 121.75 ps at TT on one of 7,245 clock pins, a register on a second-level tree net) |
+| forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the frozen check against the timing ECO's layout (1 cell added, none moved or removed) | R49, ECO pixel_ready's configuration (R45, the frozen configuration: 28 passed; R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
+| forward unit register comparison with the RTL | pass | passes, with the ECO's RTL, and equivalence with the ECO's resynthesized netlist | R49, ECO pixel_ready (R45, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R45 `make signoff`, commit 8b284e7 (R38 the same; R31 the same for the partitions; R25: top +13.1 ps) |
 | top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO, GDS merged; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R44, commit cda15e8, ECO variant (R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
 | top setup and hold, final (sign-off) | at least 0 | setup -0.19 ps at SS on one endpoint (`u_controller/u_golden/bracket_width[11]` into `rho_low_product[23]`); hold +6.1 ps at FF, +21.2 ps at TT, +36.0 ps at SS | R44, ECO variant (R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
@@ -143,7 +145,7 @@ rebuilds the frozen databases from it:
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R45's top sign-off had not finished when this commit landed. On
+- Top. R49's top sign-off had not run when this commit landed. On
   R44's databases (R38's partitions) the top missed setup by 0.19 ps, and
   VSS dropped 2.152% at the row end beside a spectrum SRAM where eight port-leaf
   repeaters stood; R46's two-row step and R47's ECO with the levels aligned
@@ -172,18 +174,23 @@ rebuilds the frozen databases from it:
 - The project's exact-current IR finds the forward unit of R38 and R42 at
   1.05% (VDD) and 1.01% (VSS) against its 1%, and the top at VDD 2.10% and VSS 2.38% against its 2% (R44), at the same row end as the command's worst drop; the sums over the levels and VDDA pass.
   The command passes the forward unit at 0.85%.
-- Forward unit (R45, as R42). The tree step now moves the
-  register that the tree builder hung on a branch net to a leaf, and every
-  clock check passes. The command gives SIGNOFF PASS. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.05% (VDD) against its 1%. The tightest paths are the FFT
+- Forward unit (R49, ECO pixel_ready on R45's layout). The tree step moves
+  the register that the tree builder hung on a branch net to a leaf, and
+  every clock check passes. The command gives SIGNOFF PASS, with 0.5 ps of
+  setup and 1.7 ps of hold to spare. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.05% (VDD) against its 1%. The tightest paths are the FFT
   multipliers', launched on the stage gates' trees behind delay buffers and
-  captured on the datapath gate's, and the ECO advances three stage gates by
-  one or two delay buffers (setup -19.0 ps before the ECO, +4.3 ps after).
-- The top's ECO routes again in a new session after the router stops on a
-  pin without an access point, at most twice more, after taking the wires
-  off that cell's nets. In R45 it stopped in each session on one more flop's
-  scan or data pin (seed_sampled[10]/SE, entry_word[44]/SE, kz_data[52]/SI,
-  sample[16]/D), so taking off one cell's wires at a time does not converge
-  there (R41 routed in its third session, R44 and R47 in their first).
+  captured on the datapath gate's, and the timing ECO advances three stage
+  gates by one or two delay buffers (setup -19.0 ps before it, +4.3 ps
+  after). ECO pixel_ready routes the whole block again on the same
+  placement, which left +0.5 ps (R49). A route of only its gate's nets over
+  the other wires stopped on a scan pin about 100 um from the gate
+  (DRT-1231).
+- The top's ECO routes incrementally first. When the router stops on a pin
+  without an access point, the make target routes the ECO's placement whole
+  in a new session (commit f3961c3), and then once more incrementally. In
+  R45 each incremental session stopped on one more flop's scan or data pin
+  (seed_sampled[10]/SE, entry_word[44]/SE, kz_data[52]/SI, sample[16]/D),
+  and R49's first session stopped on seed_sampled[10]/SE again.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is over the specification's
@@ -193,7 +200,7 @@ rebuilds the frozen databases from it:
   trees of R26, R36's trees without the tree builder's buffers ahead of the
   gates, and R36's trials of a stronger, moved or split last-level buffer
   (specification, section Partition clock trees).
-- The forward unit's surviving mutants 19, 27, 90, 91, 105, 108 and the
+- The forward unit's surviving mutants 27, 90, 91, 105, 108 and the
   engine's 2, 6, 95, 98, 109 change outputs that the top never uses, by the
   arguments in doc/verification.rst. Mutant 27 rests on bounds and numerical
   searches, not a proof.
@@ -283,5 +290,5 @@ the forward unit's ports, the four-state simulation, the flow through placement 
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
 must fail), a negative case of the shift exception proof, and `signoff run
---early` at every level. CI of commit 98c2b2f passed in 23.5 minutes. `.ci/run` of commit 7acd3da passed all 18 steps in 35 minutes on the present machine, run at low priority beside R25.
+--early` at every level. `.ci/run` of commit 07435ba passed all 22 steps in 32 minutes, run at low priority beside R49 from a clean clone with an empty HOME.
 `build/` is a link to a folder outside the checkout and is not committed.
