@@ -44,8 +44,17 @@ Steps
      - 10:05 to 10:36
      - SIGNOFF PASS, 29 passed; setup +0.5 ps, hold +1.7 ps at FF, port skew 23.3 ps, IR 0.856% (R45, frozen configuration: +4.3 ps, +2.8 ps, 26.2 ps, 0.85%)
    * - top synthesis to global routing
-     - 08:15 to 08:58
+     - 08:15 to 08:50
      - placed hold +6.2 ps, tree stage report -67.3 ps and -49.1 ps, global routing setup at least 0, hold +15.9 ps (R45 the same)
+   * - top detailed routing, final report
+     - 08:50 to 10:02 (62 minutes in the router, peak 15.3 GB)
+     - 0 violations (R45 the same)
+   * - top ECO, first session
+     - 10:02 to 10:07
+     - the levels aligned as in R45 (+50.5 ps, two buffers of 20.6 ps, then +4.9 ps); repair to setup +5.9 ps and hold +12.0 ps on the estimates, 118 cells changed, 2,071 nets to route; the router stopped on ``u_controller/u_golden/seed_sampled[10]/SE`` (DRT-1231), as R45's first session did
+   * - top ECO, whole route of its placement
+     - 10:07 to 11:19 (67 minutes in the router, peak 15.9 GB)
+     - 31,137 nets routed again; 0 violations, 0 antenna nets, every net routed (FLW-1032)
 
 The first form of the ECO
 -------------------------

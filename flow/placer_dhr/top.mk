@@ -54,7 +54,8 @@ TOP_PIXEL_READY = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/pixel_ready
 .PHONY: pixel-ready-placer_dhr
 pixel-ready-placer_dhr:
 	rm -rf $(TOP_PIXEL_READY)
-	mkdir -p $(TOP_PIXEL_READY)
+	mkdir -p $(TOP_PIXEL_READY) $(TOP_BUILD)/orfs/logs/asap7/placer_dhr/pixel_ready \
+		$(TOP_BUILD)/orfs/reports/asap7/placer_dhr/pixel_ready
 	cp $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc,$(TOP_ECO)/$(file)) \
 		$(TOP_PIXEL_READY)/
 	$(TOP_ORFS) FLOW_VARIANT=pixel_ready FORWARD_UNIT_VARIANT=pixel_ready \
