@@ -22,8 +22,8 @@ setup +0.5 ps, hold +1.7 ps at FF and port skew 23.3 ps, against R45's
 frozen forward unit at +4.3 ps, +2.8 ps and 26.2 ps. R49's top was routed
 with 0 violations, as in R45, and its ECO's first routing session stopped on
 the same scan pin without an access point as R45's (DRT-1231), so the make
-target routes the ECO's placement whole. When this commit landed that route
-was running, and the top had no sign-off yet. The top's figures below are
+target routed the ECO's placement whole, with 0 violations. When this commit
+landed the top's sign-off with ECO pixel_ready was running. The top's figures below are
 those of R44 and R47 (on R38's partitions), as each row names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
