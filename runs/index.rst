@@ -723,13 +723,13 @@ Overflow is global routing's, and DRC the detailed router's violation count.
      - 8,380.4
    * - R49
      - placer_dhr
-     - routed with 0 violations as R45; the ECO's first routing session stopped on a pin, then a whole route of the ECO's placement
-     - 
-     - 
-     - 
+     - routed with 0 violations as R45; the ECO's first routing session stopped on a pin, then a whole route of the ECO's placement; the ECO configuration's sign-off (variant pixel_ready)
+     - -30.1
+     - -91.9
+     - -4.3 (FF)
      - 0
-     - 
-     - 
+     - 0
+     - 4,090.3
 
 The partitions' RTL is that of commit 39d0323 (the three-stage multiplier) in
 every run from R03 on, and the forward unit's has packed delay lines (commit

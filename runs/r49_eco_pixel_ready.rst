@@ -55,6 +55,15 @@ Steps
    * - top ECO, whole route of its placement
      - 10:07 to 11:19 (67 minutes in the router, peak 15.9 GB)
      - 31,137 nets routed again; 0 violations, 0 antenna nets, every net routed (FLW-1032)
+   * - top variant pixel_ready and its views
+     - 11:27 to 11:36
+     - the ECO layout copied, the forward unit's ECO layout merged into its GDS; the first attempt stopped after the merge on a missing log folder (commit 7badc19)
+   * - top sign-off, ECO configuration
+     - 11:36 to 12:29
+     - SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical (below), and frozen and goals on an error of the configuration; IR VDD 1.40%, VSS 1.56%, VDDA 0.25%; DRC on 415 of 2,072 windows and LVS pass
+   * - scan flush, flat timing, shift proof, final layout checks, four-state simulation and the negative cases
+     - 11:36 to 11:49
+     - scan flush passes at every level (the top's 16 chains, 25,391 flops); flat timing fails 13 of 89 items; the shift proof and the four-state simulation pass; the partitions' final checks fail on their clock insertion only, the top's pass; every negative case fails as it must
 
 The first form of the ECO
 -------------------------
@@ -125,3 +134,40 @@ does not pass the gate: the gate's own paths had +280.4 ps of setup and +27.1 ps
 global-route parasitics.
 
 .. image:: images/r49_forward_unit_pixel_ready.png
+
+The top's sign-off
+------------------
+
+The whole route of the top ECO's placement routed clean, but it is not the
+route that the ECO's repair was made for. One net of the pass controls,
+``net8121`` from ``place8122`` to ``place8121`` (145 um apart), came out
+with 303 um of M3 and 85 um of M2::
+
+  fail slew/func/SS: 19 pins over; worst u_plane2/config_shift[2] 0.8833 ns (at most 0.32), place8121/A 0.8827 ns (at most 0.32)
+  fail setup/func/SS: -0.030139 ns (at least 0), u_controller/config_shift[2]$_SDFFE_PP0P_/QN to u_plane3/config_shift[2]; 10 of 9224 endpoints miss, by 0.09187 ns in all
+  fail hold/func/FF: -0.004302 ns (at least 0), u_controller/u_spectrum/write_data_held[94]$_DFF_P_/QN to station_table_address[0]$_DFFE_PP_/SI; 9 of 9220 endpoints miss, by 0.01317 ns in all
+  fail port_skew/func/SS/core_clk: 0.048634 ns (at most 0.04705), u_result/result_data[13]$_DFFE_PP_/CLK at 0.6305, mean 0.5818; 6 of 74 port registers over
+
+The frozen check stopped on ``error run: frozen.start is the final layout
+itself``, since the top's variant pixel_ready is a copy of its timing ECO's
+database, and the goal on the cells added then had no figure. The top's ECO
+configuration no longer has either, and its sign-off was not run again.
+
+Flat timing (``scripts/flat_timing.py``) reads the same setup miss
+(-33.0 ps into ``u_plane3/config_shift_q[2]``) and the same hold miss
+(-4.3 ps at FF), with the spread, own insertion and capture-cycle items of
+R47 (spread 54.0 ps at SS, own insertion 204.7 to 210.7 ps, capture hold
+-1.8 ps at FF).
+
+The misses stand in signoff/pending. The next step is an ECO round on this
+whole-routed database: slew and setup repair on its extracted parasitics,
+and hold repair on the scan inputs, routed incrementally as the make target
+does first.
+
+Not run
+-------
+
+The hand-off set was not built from R49. R49 is no single ``make signoff``:
+its steps ran by their targets in one clone, so that the ECO could be
+written beside them, and the first sign-off of the forward unit's ECO
+configuration was stopped to take out its unused exception.

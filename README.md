@@ -22,9 +22,20 @@ setup +0.5 ps, hold +1.7 ps at FF and port skew 23.3 ps, against R45's
 frozen forward unit at +4.3 ps, +2.8 ps and 26.2 ps. R49's top was routed
 with 0 violations, as in R45, and its ECO's first routing session stopped on
 the same scan pin without an access point as R45's (DRT-1231), so the make
-target routed the ECO's placement whole, with 0 violations. When this commit
-landed the top's sign-off with ECO pixel_ready was running. The top's figures below are
-those of R44 and R47 (on R38's partitions), as each row names.
+target routed the ECO's placement whole, with 0 violations. The top's
+sign-off with ECO pixel_ready fails on three groups, each from one long net
+or a few paths of that whole route: signal slew on 19 pins (883.3 ps at
+`u_plane2/config_shift[2]`, on a net taken over 303 um of M3 between two
+buffers 145 um apart), setup -30.1 ps at SS on the same net into
+`u_plane3`, hold -4.3 ps at FF on 9 scan-input endpoints, and port skew
+48.6 ps against 47.05 ps. Its frozen check and one goal stopped on an error
+of the configuration (a frozen table whose start is the final layout), which
+is taken out. Its IR (VDD 1.40%, VSS 1.56%, VDDA 0.25%), DRC, LVS, routing,
+equivalence, bench, gate simulation, mutants and coverage pass. The misses
+stand in signoff/pending, and an ECO round on the whole-routed top is the
+next work.
+Top figures that R49 did not measure are those of R44 and R47 (on R38's
+partitions), as each row names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
 
@@ -71,17 +82,17 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the frozen check against the timing ECO's layout (1 cell added, none moved or removed) | R49, ECO pixel_ready's configuration (R45, the frozen configuration: 28 passed; R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
 | forward unit register comparison with the RTL | pass | passes, with the ECO's RTL, and equivalence with the ECO's resynthesized netlist | R49, ECO pixel_ready (R45, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R45 `make signoff`, commit 8b284e7 (R38 the same; R31 the same for the partitions; R25: top +13.1 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO, GDS merged; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R44, commit cda15e8, ECO variant (R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
-| top setup and hold, final (sign-off) | at least 0 | setup -0.19 ps at SS on one endpoint (`u_controller/u_golden/bracket_width[11]` into `rho_low_product[23]`); hold +6.1 ps at FF, +21.2 ps at TT, +36.0 ps at SS | R44, ECO variant (R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R44, ECO variant (R41 the same; R23: 25,297 flops) |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum, sums and controls pass at SS, TT and FF (controls +125.8 ps at SS); setup -0.2 ps as at sign-off; hold from result_ready -16.4 ps at FF and -2.2 ps at TT; spread 121.3 ps at SS, 99.3 ps at TT, 81.9 ps at FF; capture-cycle hold -5.0 ps at FF; 14 of 89 items fail | R44, ECO variant, `scripts/flat_timing.py` (R41: 11 of 89, spread 97.1 ps at SS, hold -1.3 ps at FF; R38 base variant: 16 of 89; R23: controls -107.8 ps) |
+| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO's whole route, GDS merged with the forward unit's ECO layout; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R49, variant pixel_ready (R44, commit cda15e8, ECO variant, the same; R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
+| top setup and hold, final (sign-off) | at least 0 | setup -30.1 ps at SS into `u_plane3/config_shift[2]`, 10 endpoints; hold -4.3 ps at FF into `station_table_address[0]/SI`, 9 endpoints | R49, variant pixel_ready, after the ECO's whole route (R47 on R44's base: +6.4 ps, +6.5 ps at FF; R44: setup -0.19 ps at SS, hold +6.1 ps at FF; R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R49, variant pixel_ready with the forward unit's ECO netlist (R44 the same; R41 the same; R23: 25,297 flops) |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum and sums pass at SS, TT and FF; controls -33.0 ps at SS into `u_plane3/config_shift_q[2]`; hold -4.3 ps at FF into `station_table_address[0]/SI`; spread 54.0 ps at SS, 50.8 ps at TT, 45.1 ps at FF; own insertion 204.7 to 210.7 ps; capture-cycle hold -1.8 ps at FF; 13 of 89 items fail | R49, variant pixel_ready, `scripts/flat_timing.py` (R47 on R44's base: 10 of 89, spread 53.9 ps at SS, capture hold -4.5 ps; R44: 14 of 89) |
 | top port registers near the mean clock arrival | at most 47 ps | passes; -23.7 to +29.1 ps from the mean after the tree build | R44, ECO variant (R38's own tree: -139.0 to +29.8 ps; R23: 72.6 ps) |
 | top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
 | exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.05% / 1.01% (VDD / VSS), the forward unit over | R45 `make signoff`, commit 8b284e7 (R41, R42 the same; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
-| top clock slew | at most 60 ps | passes on every clock pin | R44, ECO variant (R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
-| top IR drop, sign-off (command's currents) | 2% | VDD 1.871% passes; VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; VDDA passes | R44, ECO variant (R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
+| top clock slew | at most 60 ps | passes on every clock pin (37.3 ps at TT) | R49, variant pixel_ready (R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
+| top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.562% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R49, variant pixel_ready (R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
 | top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R44, ECO variant, `scripts/ir_exact.py`, on R38's partitions (R41: VDD 2.40%, VSS 2.20%; R23: VDD 1.68%, VSS 1.63%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
 | partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 211.9 ps | R41 flat timing of R38's routed top with its ECO (R23: 412.4 and 524.7 ps own insertion) |
@@ -135,11 +146,11 @@ rebuilds the frozen databases from it:
 - The top's layout is unchanged. `make pixel-ready-placer_dhr` copies it as
   the variant pixel_ready, merges the forward unit's ECO layout into its GDS
   and writes its views from the forward unit's ECO views.
-- `signoff/forward_unit_pixel_ready.toml` and
-  `signoff/placer_dhr_pixel_ready.toml` sign the ECO off with the same
-  limits, a `[frozen]` table against the timing-ECO layouts and goals on
-  the cells added and moved. `make signoff` runs them in place of the
-  frozen configurations.
+- `signoff/forward_unit_pixel_ready.toml` signs the forward unit's ECO off
+  with the same limits, a `[frozen]` table against its timing-ECO layout
+  and goals on the cells added and moved. `signoff/placer_dhr_pixel_ready.toml`
+  signs the top off with it, with no frozen table, since the top's database
+  is a copy. `make signoff` runs them in place of the frozen configurations.
 
 ## Open items
 
