@@ -171,3 +171,5 @@ The hand-off set was not built from R49. R49 is no single ``make signoff``:
 its steps ran by their targets in one clone, so that the ECO could be
 written beside them, and the first sign-off of the forward unit's ECO
 configuration was stopped to take out its unused exception.
+
+.. image:: images/r49_placer_dhr_eco.png

@@ -10,7 +10,7 @@ their exact normalized variance. One result record per frame leaves on a
 forward-unit partition, four copies of a plane-engine partition, 40 SRAMs and
 a PHY black box.
 
-![placer_dhr routed with its ECO, run R44 (commit cda15e8)](runs/images/r44_placer_dhr_eco.png)
+![placer_dhr with its ECO routed whole, run R49 (commit 7badc19)](runs/images/r49_placer_dhr_eco.png)
 
 **Status: not signed off, and release 1.0 has not been made.** R49
 (runs/r49_eco_pixel_ready.rst) rebuilt the frozen layouts from a clean
