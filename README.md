@@ -90,10 +90,10 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
-| exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.05% / 1.01% (VDD / VSS), the forward unit over | R45 `make signoff`, commit 8b284e7 (R41, R42 the same; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
+| exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.06% / 1.01% (VDD / VSS), the forward unit over | R49, the forward unit with ECO pixel_ready (R45 `make signoff` of commit 8b284e7: engine the same, forward 1.05% / 1.01%; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
 | top clock slew | at most 60 ps | passes on every clock pin (37.3 ps at TT) | R49, variant pixel_ready (R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
 | top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.562% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R49, variant pixel_ready (R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R44, ECO variant, `scripts/ir_exact.py`, on R38's partitions (R41: VDD 2.40%, VSS 2.20%; R23: VDD 1.68%, VSS 1.63%) |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.20%, VSS 1.65% (at `sram_clock_buffer_10`); VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R49, variant pixel_ready, `scripts/ir_exact.py` (R44 on R38's partitions: VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; R41: VDD 2.40%, VSS 2.20%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
 | partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 211.9 ps | R41 flat timing of R38's routed top with its ECO (R23: 412.4 and 524.7 ps own insertion) |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7%, top 18.0% | R10, top R20 |
@@ -156,21 +156,19 @@ rebuilds the frozen databases from it:
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top. R49's top sign-off had not run when this commit landed. On
-  R44's databases (R38's partitions) the top missed setup by 0.19 ps, and
-  VSS dropped 2.152% at the row end beside a spectrum SRAM where eight port-leaf
-  repeaters stood; R46's two-row step and R47's ECO with the levels aligned
-  address both (R47: setup +6.4 ps, hold +6.5 ps at FF in the command's
-  timing groups; R46's PDNSim probe of that spot 1.52%). R47 ran the
-  command's timing groups only.
-- Flat timing of R47 fails 10 of 89 items: the station and engine spread
-  (53.9 ps at SS, 52.7 ps at TT, 47.5 ps at FF against 30 ps; R44 121.3 ps
-  at SS), the partitions' own insertion (204.7 to 212.0 ps) and -4.5 ps of
-  hold at FF in the capture cycle at the read pointer's synchronizer, which
-  no flow step repairs. With the levels' means aligned at SS, the spread left
-  is that inside the two groups, and about 17 ps of the offset stays at FF
-  (DR-35). R44 without the alignment failed 14 items, among them hold from
-  `result_ready` at FF and TT.
+- Top (R49). After its ECO's whole route the top misses setup by 30.1 ps
+  at SS on one pass-control net (883.3 ps of slew on 303 um of M3), hold by
+  4.3 ps at FF on 9 scan inputs, and port skew by 1.6 ps. R47's ECO on
+  R44's base, routed incrementally, had met setup (+6.4 ps) and hold
+  (+6.5 ps at FF) in the command's timing groups. The command's IR now
+  passes (VSS 1.56%, against R44's 2.152% before R46's two-row step).
+- Flat timing of R49 fails 13 of 89 items: the two misses above, the
+  station and engine spread (54.0 ps at SS, 50.8 ps at TT, 45.1 ps at FF
+  against 30 ps; R44 121.3 ps at SS), the partitions' own insertion (204.7
+  to 210.7 ps) and -1.8 ps of hold at FF in the capture cycle at the read
+  pointer's synchronizer, which no flow step repairs. With the levels'
+  means aligned at SS, the spread left is that inside the two groups, and
+  about 17 ps of the offset stays at FF (DR-35).
 - The top's clock tree. Commit 9bbfbf7 gives each moved result-link leaf
   and each SRAM branch a repeater beside its tap (R40), and R43 moves each
   last tree buffer that drives registers only to them, which took the
@@ -182,9 +180,11 @@ rebuilds the frozen databases from it:
   (DRT-1231, R38 and R41), and it must then run again in a new session,
   since a second run in the same session starts from the first one's
   partial routes. In R41 the third session routed clean; in R44 the first.
-- The project's exact-current IR finds the forward unit of R38 and R42 at
-  1.05% (VDD) and 1.01% (VSS) against its 1%, and the top at VDD 2.10% and VSS 2.38% against its 2% (R44), at the same row end as the command's worst drop; the sums over the levels and VDDA pass.
-  The command passes the forward unit at 0.85%.
+- The project's exact-current IR finds the forward unit at 1.06% (VDD) and
+  1.01% (VSS) against its 1% (R49; R45 1.05% and 1.01%), while the command
+  passes it at 0.856%. The top passes it in R49 (VDD 1.20%, VSS 1.65%),
+  where R44 read VDD 2.10% and VSS 2.38% before the repeaters' two-row step,
+  and the sums over the levels and VDDA pass.
 - Forward unit (R49, ECO pixel_ready on R45's layout). The tree step moves
   the register that the tree builder hung on a branch net to a leaf, and
   every clock check passes. The command gives SIGNOFF PASS, with 0.5 ps of
