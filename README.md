@@ -141,8 +141,8 @@ rebuilds the frozen databases from it:
   mutants, coverage and the four-state simulation read.
 - `eco/forward_unit_pixel_ready.tcl` (`make pixel-ready-forward_unit`) adds
   one AND2 ahead of the D pin of `pixel_valid_q` on the forward unit's
-  timing-ECO layout, in the filler sites nearest that pin, and routes only
-  the nets of the gate and its neighbours again.
+  timing-ECO layout, in the filler sites nearest that pin, and routes the
+  block again on the unchanged placement.
 - The top's layout is unchanged. `make pixel-ready-placer_dhr` copies it as
   the variant pixel_ready, merges the forward unit's ECO layout into its GDS
   and writes its views from the forward unit's ECO views.
