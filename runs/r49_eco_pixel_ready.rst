@@ -62,7 +62,7 @@ Steps
      - 11:36 to 12:29
      - SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical (below), and frozen and goals on an error of the configuration; IR VDD 1.40%, VSS 1.56%, VDDA 0.25%; DRC on 415 of 2,072 windows and LVS pass
    * - exact-current IR
-     - 12:16 to 12:44
+     - 12:29 to 12:44
      - engine VDD 0.88%, VSS 0.92%; forward unit 1.06% and 1.01% against its 1%; top VDD 1.20%, VSS 1.65%, VDDA 0.25%, sums 1.89% and 1.72%; the top's run was started by hand with the target's command line, since make does not run it after the forward unit's miss
    * - scan flush, flat timing, shift proof, final layout checks, four-state simulation and the negative cases
      - 11:36 to 11:49

@@ -175,11 +175,6 @@ rebuilds the frozen databases from it:
   worst clock slew at TT from 85.3 to 29.0 ps after the tree build. The
   tree builder's own third-level buffers still drive up to 21 loads over
   about 120 by 60 um.
-- The top's ECO routes only the nets that it changed and the nets of their
-  neighbours. The router can stop on a pin that the repair did not touch
-  (DRT-1231, R38 and R41), and it must then run again in a new session,
-  since a second run in the same session starts from the first one's
-  partial routes. In R41 the third session routed clean; in R44 the first.
 - The project's exact-current IR finds the forward unit at 1.06% (VDD) and
   1.01% (VSS) against its 1% (R49; R45 1.05% and 1.01%), while the command
   passes it at 0.856%. The top passes it in R49 (VDD 1.20%, VSS 1.65%),
@@ -188,7 +183,7 @@ rebuilds the frozen databases from it:
 - Forward unit (R49, ECO pixel_ready on R45's layout). The tree step moves
   the register that the tree builder hung on a branch net to a leaf, and
   every clock check passes. The command gives SIGNOFF PASS, with 0.5 ps of
-  setup and 1.7 ps of hold to spare. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.05% (VDD) against its 1%. The tightest paths are the FFT
+  setup and 1.7 ps of hold to spare. Its own insertion, 160.0 to 263.3 ps from `core_clk` in the final layout checks, is over the 200 ps target (below), and the project's exact-current IR finds 1.06% (VDD) against its 1%. The tightest paths are the FFT
   multipliers', launched on the stage gates' trees behind delay buffers and
   captured on the datapath gate's, and the timing ECO advances three stage
   gates by one or two delay buffers (setup -19.0 ps before it, +4.3 ps
@@ -201,7 +196,10 @@ rebuilds the frozen databases from it:
   in a new session (commit f3961c3), and then once more incrementally. In
   R45 each incremental session stopped on one more flop's scan or data pin
   (seed_sampled[10]/SE, entry_word[44]/SE, kz_data[52]/SI, sample[16]/D),
-  and R49's first session stopped on seed_sampled[10]/SE again.
+  and R49's first session stopped on seed_sampled[10]/SE again. A second
+  run in the same session would start from the first one's partial routes,
+  so each route runs in a new session. In R41 the third incremental session
+  routed clean, in R44 the first.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is over the specification's
