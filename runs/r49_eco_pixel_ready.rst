@@ -7,8 +7,10 @@ frozen content (commit 8b284e7), beside the locked limits, at the Makefile's
 thread counts (engine 4, forward unit 8, top 11). The clone was brought
 forward to the ECO's commits while it ran, each time between the stages that
 read the changed files, and no stage of the frozen layouts read a file that
-changed. The steps are those of ``make signoff`` at commit 9a7f695, run by
-their own targets.
+changed. The steps are those of ``make signoff`` at commit 7badc19, run by
+their own targets, except that the forward unit's ECO ran at commit 9a7f695
+(the same script) and its sign-off at commit 00b8cd9 (the same
+configuration).
 
 Steps
 -----
