@@ -18,11 +18,15 @@ set retry_mark $::env(RESULTS_DIR)/6_eco_route_retry
 file delete $retry_mark
 
 # WHOLE ROUTE
-# With ECO_FULL_ROUTE set, every net loses its wires and the design is routed
-# again from global routing, as the base flow routes it. The make target
+# With ECO_FULL_ROUTE set, every net loses its wires and is routed again in
+# detail on the guides that the database keeps: the base flow's global routes,
+# and the ECO's incremental ones for the nets that it changed. The make target
 # takes this way after the incremental route has stopped on a pin, since in
 # R45 four incremental routes stopped, each on another flop's pin, where the
-# base flow's route of nearly the same placement had not.
+# base flow's route of nearly the same placement had not. The guides stay
+# because a fresh global route (R49) took the pass-control net from place8122
+# to place8121 over 303 um of M3 and M2 where the base had 145 um of M7, and
+# its slew reached 883 ps.
 if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
   set cleared 0
   foreach net [$block getNets] {
@@ -30,12 +34,20 @@ if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  utl::info FLW 1042 "Whole route of the ECO's placement: $cleared nets lose their wires."
-  source $::env(FASTROUTE_TCL)
-  source [file join $flow_dir grt_pre.tcl]
-  pin_access
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_full_congestion.rpt
+  utl::info FLW 1042 "Whole route of the ECO's placement on the kept guides: $cleared nets lose their wires."
+}
+
+# Every net to be routed needs its guides.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 1043 "$unguided nets to route have no global route guides."
 }
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -44,9 +56,7 @@ set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_RO
 # The access points that the database keeps were found before the repair
 # moved and resized cells, so they are found again ahead of the router, as
 # the forward unit's ECO does ahead of its global route.
-if {!([info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE))} {
-  pin_access
-}
+pin_access
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set log [utl::teeStringEnd]

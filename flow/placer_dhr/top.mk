@@ -117,8 +117,8 @@ final-placer_dhr: route-placer_dhr
 TOP_ECO = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/eco
 
 # A detailed route that stops on a pin leaves a retry mark, and routes again
-# in a new session: from global routing first, then once more on what that
-# route left.
+# in a new session: every net on the kept guides first, then once more on
+# what that route left.
 TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SOURCE=$(TOP_BUILD)/orfs/results/asap7/placer_dhr/base
 
 eco-placer_dhr: final-placer_dhr
