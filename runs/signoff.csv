@@ -45,14 +45,14 @@ placer_dhr-pixel_ready,core_area_um2,202650
 placer_dhr-pixel_ready,die_area_um2,204640
 placer_dhr-pixel_ready,excepted_endpoints,202
 placer_dhr-pixel_ready,exceptions,22
-placer_dhr-pixel_ready,hold_slack_ns,-0.004302
+placer_dhr-pixel_ready,hold_slack_ns,0.009692
 placer_dhr-pixel_ready,max_delays_ns,0.941
 placer_dhr-pixel_ready,period_ns,0.941
-placer_dhr-pixel_ready,power_mw,253.03
-placer_dhr-pixel_ready,setup_slack_ns,-0.030139
+placer_dhr-pixel_ready,power_mw,253.043
+placer_dhr-pixel_ready,setup_slack_ns,0.004695
 placer_dhr-pixel_ready,synth_cells,21237
 placer_dhr-pixel_ready,timed_endpoints,18541
-placer_dhr-pixel_ready,wire_length_um,455191
+placer_dhr-pixel_ready,wire_length_um,452454
 plane_engine,bench_frame_cycles,51034
 plane_engine,cell_area_um2,4575.89
 plane_engine,core_area_um2,20518.7

@@ -10,32 +10,26 @@ their exact normalized variance. One result record per frame leaves on a
 forward-unit partition, four copies of a plane-engine partition, 40 SRAMs and
 a PHY black box.
 
-![placer_dhr with its ECO routed whole, run R49 (commit 7badc19)](runs/images/r49_placer_dhr_eco.png)
+![placer_dhr with its ECO routed whole on its kept guides, run R50 (commit 22149eb)](runs/images/r50_placer_dhr_eco.png)
 
-**Status: not signed off, and release 1.0 has not been made.** R49
-(runs/r49_eco_pixel_ready.rst) rebuilt the frozen layouts from a clean
-clone of the frozen RTL beside the locked limits, then made ECO pixel_ready
-(below) on the forward unit. The plane engine gives SIGNOFF PASS, 28 groups,
-with setup +15.6 ps, hold +3.9 ps at FF and port skew 12.8 ps, as in R45.
-The forward unit with ECO pixel_ready gives SIGNOFF PASS, 29 groups, with
-setup +0.5 ps, hold +1.7 ps at FF and port skew 23.3 ps, against R45's
-frozen forward unit at +4.3 ps, +2.8 ps and 26.2 ps. R49's top was routed
-with 0 violations, as in R45, and its ECO's first routing session stopped on
-the same scan pin without an access point as R45's (DRT-1231), so the make
-target routed the ECO's placement whole, with 0 violations. The top's
-sign-off with ECO pixel_ready fails on three groups, each from one long net
-or a few paths of that whole route: signal slew on 19 pins (883.3 ps at
-`u_plane2/config_shift[2]`, on a net taken over 303 um of M3 between two
-buffers 145 um apart), setup -30.1 ps at SS on the same net into
-`u_plane3`, hold -4.3 ps at FF on 9 scan-input endpoints, and port skew
-48.6 ps against 47.05 ps. Its frozen check and one goal stopped on an error
-of the configuration (a frozen table whose start is the final layout), which
-is taken out. Its IR (VDD 1.40%, VSS 1.56%, VDDA 0.25%), DRC, LVS, routing,
-equivalence, bench, gate simulation, mutants and coverage pass. The misses
-stand in signoff/pending, and an ECO round on the whole-routed top is the
-next work.
-Top figures that R49 did not measure are those of R44 and R47 (on R38's
-partitions), as each row names.
+**Status: not signed off, and release 1.0 has not been made.** Every level
+gives SIGNOFF PASS: the plane engine (28 groups, setup +15.6 ps, hold
++3.9 ps at FF) and the forward unit with ECO pixel_ready (29 groups, setup
++0.5 ps, hold +1.7 ps at FF) in R49 (runs/r49_eco_pixel_ready.rst), and the
+top with ECO pixel_ready in R50 (runs/r50_top_eco_guides.rst), with 29
+groups, setup +4.7 ps at SS, hold +9.7 ps at FF and port skew 46.3 ps
+against 47.05 ps. R50 routes the top ECO's placement whole on the guides
+that the database keeps. R49's fresh global route had taken one
+pass-control net over 303 um of M3, and the top failed on slew, setup, hold
+and port skew. The design is not signed off, because three of the project's
+own checks fail. Flat timing fails 10 of 89 items (the station and engine
+spread, 67.1 ps at SS against 30 ps, the partitions' own clock insertion,
+204.7 to 210.7 ps against 200 ps, and -1.7 ps of hold at FF in the capture
+cycle). The partitions' clock insertion and the forward unit's
+exact-current IR (1.06% against its 1%) fail too. They stand in
+signoff/pending. R50 restarted from R49's first top ECO session, so no
+single `make signoff` has given these figures. Top figures that R50 did not
+measure are those of R44 and R47 (on R38's partitions), as each row names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
 
@@ -53,9 +47,9 @@ Two changes to the top come from trials on R44's databases and are in R45:
   30 ps), and hold from `result_ready` from -16.4 ps to a pass, and the
   command's timing groups pass (setup +6.4 ps, hold +6.5 ps at FF).
 
-Flat timing still fails on that spread, on the partitions' own clock
-insertion (204.7 to 212.0 ps against the specification's 200 ps) and on
--4.5 ps of hold at FF in the capture cycle.
+Flat timing still fails on that spread (67.1 ps at SS in R50), on the
+partitions' own clock insertion (204.7 to 210.7 ps against the
+specification's 200 ps) and on -1.7 ps of hold at FF in the capture cycle.
 
 The PHY's VDD comes across its halo from the core grid, so that M8 and M9
 over it carry only VDDA and VSS (commit f64b6ee). The command's IR puts the
@@ -71,7 +65,7 @@ named (runs/index.rst), function figures from the CI run named in the table.
 |---|---|---|---|
 | bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 5ca0131 |
 | longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 5ca0131, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of the ECO configurations at commit 3251329 (top, forward unit) and of commit eccb5a7 (engine) |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of the ECO configurations at commit 3251329 (top, forward unit; R50's top sign-off the same) and of commit eccb5a7 (engine) |
 | RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | runs of the ECO configurations at commit 3251329 (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R49, the frozen RTL (R45 `make signoff` of commit 8b284e7 the same; R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
@@ -82,18 +76,19 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the frozen check against the timing ECO's layout (1 cell added, none moved or removed) | R49, ECO pixel_ready's configuration (R45, the frozen configuration: 28 passed; R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
 | forward unit register comparison with the RTL | pass | passes, with the ECO's RTL, and equivalence with the ECO's resynthesized netlist | R49, ECO pixel_ready (R45, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R45 `make signoff`, commit 8b284e7 (R38 the same; R31 the same for the partitions; R25: top +13.1 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO's whole route, GDS merged with the forward unit's ECO layout; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R49, variant pixel_ready (R44, commit cda15e8, ECO variant, the same; R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
-| top setup and hold, final (sign-off) | at least 0 | setup -30.1 ps at SS into `u_plane3/config_shift[2]`, 10 endpoints; hold -4.3 ps at FF into `station_table_address[0]/SI`, 9 endpoints | R49, variant pixel_ready, after the ECO's whole route (R47 on R44's base: +6.4 ps, +6.5 ps at FF; R44: setup -0.19 ps at SS, hold +6.1 ps at FF; R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R49, variant pixel_ready with the forward unit's ECO netlist (R44 the same; R41 the same; R23: 25,297 flops) |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | broadcast, spectrum and sums pass at SS, TT and FF; controls -33.0 ps at SS into `u_plane3/config_shift_q[2]`; hold -4.3 ps at FF into `station_table_address[0]/SI`; spread 54.0 ps at SS, 50.8 ps at TT, 45.1 ps at FF; own insertion 204.7 to 210.7 ps; capture-cycle hold -1.8 ps at FF; 13 of 89 items fail | R49, variant pixel_ready, `scripts/flat_timing.py` (R47 on R44's base: 10 of 89, spread 53.9 ps at SS, capture hold -4.5 ps; R44: 14 of 89) |
-| top port registers near the mean clock arrival | at most 47 ps | passes; -23.7 to +29.1 ps from the mean after the tree build | R44, ECO variant (R38's own tree: -139.0 to +29.8 ps; R23: 72.6 ps) |
+| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO's whole route on the kept guides, GDS merged with the forward unit's ECO layout; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R50, variant pixel_ready (R49 the same after a fresh global route; R44, commit cda15e8, ECO variant, the same; R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
+| top setup and hold, final (sign-off) | at least 0 | setup +4.7 ps at SS into `u_ranking/focus_nv[21]`; hold +9.7 ps at FF into `u_wavenumber/write_data_held[48]/SI` | R50, variant pixel_ready (R49 after a fresh global route: setup -30.1 ps at SS into `u_plane3/config_shift[2]`, hold -4.3 ps at FF; R47 on R44's base: +6.4 ps, +6.5 ps at FF; R44: setup -0.19 ps at SS, hold +6.1 ps at FF; R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the engine's and the forward unit's sign-offs passing (levels) | R50, ECO pixel_ready's configuration (R49: SIGNOFF FAIL on slack, clocks and electrical) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R50, variant pixel_ready with the forward unit's ECO netlist (R49 the same; R44 the same; R41 the same; R23: 25,297 flops) |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | setup and hold of the broadcast, spectrum, sums and controls pass at SS, TT and FF (setup +4.7 ps at SS, hold +5.9 ps at FF); spread 67.1 ps at SS, 60.6 ps at TT, 52.7 ps at FF; own insertion 204.7 to 210.7 ps; capture-cycle hold -1.7 ps at FF; 10 of 89 items fail | R50, variant pixel_ready, `scripts/flat_timing.py` (R49: 13 of 89, controls -33.0 ps at SS, spread 54.0 ps at SS; R47 on R44's base: 10 of 89, spread 53.9 ps at SS; R44: 14 of 89) |
+| top port registers near the mean clock arrival | at most 47 ps | 46.3 ps at SS (`u_result/result_data[13]`), none of 74 over | R50, sign-off (R49: 48.6 ps, 6 of 74 over; R44: -23.7 to +29.1 ps from the mean after the tree build; R23: 72.6 ps) |
 | top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
 | exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.06% / 1.01% (VDD / VSS), the forward unit over | R49, the forward unit with ECO pixel_ready (R45 `make signoff` of commit 8b284e7: engine the same, forward 1.05% / 1.01%; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
-| top clock slew | at most 60 ps | passes on every clock pin (37.3 ps at TT) | R49, variant pixel_ready (R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
-| top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.562% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R49, variant pixel_ready (R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.20%, VSS 1.65% (at `sram_clock_buffer_10`); VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R49, variant pixel_ready, `scripts/ir_exact.py` (R44 on R38's partitions: VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; R41: VDD 2.40%, VSS 2.20%) |
+| top clock slew | at most 60 ps | passes on every clock pin (32.5 ps at TT) | R50, variant pixel_ready (R49: 37.3 ps; R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
+| top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.541% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R50, variant pixel_ready (R49: VSS 1.562%; R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.27% (at `sram_clock_repeater_9_1`), VSS 1.63% (at `sram_clock_buffer_10`); VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R50, variant pixel_ready, `scripts/ir_exact.py`, with R49's partition runs (R49: VDD 1.20%, VSS 1.65%; R44 on R38's partitions: VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; R41: VDD 2.40%, VSS 2.20%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
 | partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 211.9 ps | R41 flat timing of R38's routed top with its ECO (R23: 412.4 and 524.7 ps own insertion) |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7%, top 18.0% | R10, top R20 |
@@ -156,19 +151,18 @@ rebuilds the frozen databases from it:
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top (R49). After its ECO's whole route the top misses setup by 30.1 ps
-  at SS on one pass-control net (883.3 ps of slew on 303 um of M3), hold by
-  4.3 ps at FF on 9 scan inputs, and port skew by 1.6 ps. R47's ECO on
-  R44's base, routed incrementally, had met setup (+6.4 ps) and hold
-  (+6.5 ps at FF) in the command's timing groups. The command's IR now
-  passes (VSS 1.56%, against R44's 2.152% before R46's two-row step).
-- Flat timing of R49 fails 13 of 89 items: the two misses above, the
-  station and engine spread (54.0 ps at SS, 50.8 ps at TT, 45.1 ps at FF
-  against 30 ps; R44 121.3 ps at SS), the partitions' own insertion (204.7
-  to 210.7 ps) and -1.8 ps of hold at FF in the capture cycle at the read
-  pointer's synchronizer, which no flow step repairs. With the levels'
-  means aligned at SS, the spread left is that inside the two groups, and
-  about 17 ps of the offset stays at FF (DR-35).
+- Top (R50). The command passes it with setup +4.7 ps at SS, hold +9.7 ps
+  at FF and port skew 46.3 ps against 47.05 ps, so the port skew has
+  0.75 ps to spare.
+- Flat timing of R50 fails 10 of 89 items: the station and engine spread
+  (67.1 ps at SS, 60.6 ps at TT, 52.7 ps at FF against 30 ps; R49 54.0 ps
+  at SS, R44 121.3 ps), the partitions' own insertion (204.7 to 210.7 ps)
+  and -1.7 ps of hold at FF in the capture cycle at the read pointer's
+  synchronizer, which no flow step repairs. The ECO aligns the levels' means
+  on the base route's parasitics, and R50's whole route then moved the
+  spread by 13.1 ps at SS. With the levels' means aligned at SS, the spread
+  left is that inside the two groups, and about 17 ps of the offset stays
+  at FF (DR-35).
 - The top's clock tree. Commit 9bbfbf7 gives each moved result-link leaf
   and each SRAM branch a repeater beside its tap (R40), and R43 moves each
   last tree buffer that drives registers only to them, which took the
@@ -177,7 +171,7 @@ rebuilds the frozen databases from it:
   about 120 by 60 um.
 - The project's exact-current IR finds the forward unit at 1.06% (VDD) and
   1.01% (VSS) against its 1% (R49; R45 1.05% and 1.01%), while the command
-  passes it at 0.856%. The top passes it in R49 (VDD 1.20%, VSS 1.65%),
+  passes it at 0.856%. The top passes it in R50 (VDD 1.27%, VSS 1.63%),
   where R44 read VDD 2.10% and VSS 2.38% before the repeaters' two-row step,
   and the sums over the levels and VDDA pass.
 - Forward unit (R49, ECO pixel_ready on R45's layout). The tree step moves
@@ -192,14 +186,17 @@ rebuilds the frozen databases from it:
   the other wires stopped on a scan pin about 100 um from the gate
   (DRT-1231).
 - The top's ECO routes incrementally first. When the router stops on a pin
-  without an access point, the make target routes the ECO's placement whole
-  in a new session (commit f3961c3), and then once more incrementally. In
-  R45 each incremental session stopped on one more flop's scan or data pin
-  (seed_sampled[10]/SE, entry_word[44]/SE, kz_data[52]/SI, sample[16]/D),
-  and R49's first session stopped on seed_sampled[10]/SE again. A second
-  run in the same session would start from the first one's partial routes,
-  so each route runs in a new session. In R41 the third incremental session
-  routed clean, in R44 the first.
+  without an access point, the make target routes every net again in a new
+  session, on the guides that the database keeps (commit 22149eb), and then
+  once more incrementally. In R45 each incremental session stopped on one
+  more flop's scan or data pin (seed_sampled[10]/SE, entry_word[44]/SE,
+  kz_data[52]/SI, sample[16]/D), and R49's first session stopped on
+  seed_sampled[10]/SE again. A whole route from a fresh global route (R49)
+  took a pass-control net over 303 um of M3 and missed timing; on the kept
+  guides (R50) it routed clean in 106 minutes in the router, against 67 for
+  R49's. A second run in the same session would start from the first one's
+  partial routes, so each route runs in a new session. In R41 the third
+  incremental session routed clean, in R44 the first.
 - Shift mode holds `scan_en` at 1, so no sign-off mode times the paths from
   `scan_en` to the SE pins; the flow repairs their hold with `scan_en` free.
 - The partitions' own clock insertion at SS is over the specification's
