@@ -172,7 +172,7 @@ the changed section Clock insertion.
      - The top's sign-off misses setup by 30.7 ps at SS from ``variance_engine[0]`` to ``variance_dark`` (R23, 7 endpoints). At a plane's load the engine count is decoded, fanned out to a select over the capture registers at the four engines' sum pins, and the selected ``S1`` is compared with zero in the same cycle, 732 ps of data path (R28). The ``S2`` select into ``square_selected`` is as late (R25 at global routing: +1.3 ps against +1.7 ps), so the compare is not the only cause.
      - medium
      - The dark flag is registered at capture. The sums of engines 1 to 3 are selected into local registers while the previous plane is squared, by a select bit that each engine decodes beside its capture registers, and engine 0 loads from its own. No cycle count or result changes.
-     - bench, all 12 runs at the top (51,034 frame cycles), among them ``dark``; mutants at the top, two of them in the change, both caught; R32 trial of the top at the tree build (u_variance +116.6 ps, R25 -53.5 ps) and global routing; top sign-off slack (open)
+     - bench, all 12 runs at the top (51,034 frame cycles), among them ``dark``; mutants at the top, two of them in the change, both caught; R32 trial of the top at the tree build (u_variance +116.6 ps, R25 -53.5 ps) and global routing; top sign-off slack (R50 passes, setup +4.7 ps at SS)
    * - DR-30
      - The first repeaters are spread to keep one tap's repeaters off one stretch of rail, but at the top's worst VSS drop eight of the ten port-leaf repeaters go back beside their tap, and the two that move go the same way by the same 5 um, so they still share a rail.
      - medium
@@ -182,7 +182,7 @@ the changed section Clock insertion.
      - A moved result-link leaf takes its clock through a repeater, about 19 ps at SS, so a branch chosen at the mean plus 35 ps would put its registers at the mean plus 54 ps, outside the 47.05 ps window.
      - medium
      - The port step chooses the tap earlier by the repeater's delay (20 ps at the top), and the specification now says so. Port skew is checked at every corner after the tree.
-     - R41 and R44 sign-off: port skew passes; R44 tree build: port registers -23.7 to +29.1 ps
+     - R41, R44 and R50 sign-off: port skew passes (R50 46.3 ps; R49, after a fresh global route in the ECO, 48.6 ps); R44 tree build: port registers -23.7 to +29.1 ps
    * - DR-32
      - As listed, a register re-hung from a branch net to a leaf moves one leaf stage later after the SRAM branches are set, and if it were an SRAM's earliest read register the SRAM's lead would grow from 20 to about 39 ps.
      - low
@@ -212,7 +212,7 @@ the changed section Clock insertion.
      - Ten repeaters at k times 5 um across the rows put a trunk of about 50 um on the tap's net after the tree builder balanced it, which the section says a repeater is there to avoid. A trial tree build on R44's placement took the tap's load from 30.4 to 35.7 fF and the next tree buffer's delay from 91.8 to 106.0 ps.
      - medium
      - The k-th repeater steps k times two rows (0.54 um), so ten repeaters stand within 5.4 um of their tap, each on rails of its own. On R44's placement the trial tree build gives port registers -23.7 to +29.5 ps (R44 -23.7 to +29.1 ps), its global routing setup +1.0 ps and hold +32.0 ps with no overflow (R44 +0.8 and +25.1 ps), and a PDNSim probe of R44's layout with the repeaters at those rows gives a worst VSS drop of 10.6 mV, 1.52% (R44 2.152%; with 5 um steps 1.46%).
-     - trial tree build on R44's placement; top sign-off ir (open)
+     - trial tree build on R44's placement; top sign-off ir (R49 and R50 pass, VSS 1.562% and 1.541%)
    * - DR-38
      - The rail listing does not judge a strap column, so repeaters stacked up the row ends beside a macro pass it. A repeater whose across-rows leg is short can still step along the rows into a macro and be legalized back, and repeaters capped at half way to equally near leaves stack. The flow lists such pairs and takes no action.
      - medium

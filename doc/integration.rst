@@ -6,8 +6,10 @@ built from two hardened partitions (``forward_unit`` once, ``plane_engine``
 four times) and the receive PHY black box ``rx_phy``. These notes give what is
 handed over, the budgets that each partition was built to, and what the block
 needs from the chip around it. Ports and behaviour are in the interface
-document, sizes and margins in the specification. Figures are those of run
-R23 (``make signoff`` of commit 98c2b2f) unless another run is named.
+document, sizes and margins in the specification. The partitions' tables and
+the flat timing give the figures of R49 (the partitions) and R50 (the top),
+whose sign-offs pass at every level. Other figures are those of run R23
+(``make signoff`` of commit 98c2b2f) unless another run is named.
 
 Hand-off set
 ------------
@@ -19,10 +21,12 @@ marks its format (GDS header, ``*SPEF``, ``MACRO``, ``library``, ``module``,
 ``create_clock``, a verdict line). Nothing is rebuilt, so the run must have
 finished first (``make signoff``). ``make handoff-negative`` empties one file
 and removes another in a linked copy of the set, and passes only if the check
-fails on both. On R23's run all 42 files of the three sets pass.
+fails on both. On R50's set, with R49's partitions, all 42 files of the three
+sets pass.
 
-The forward unit stands as its timing ECO, so its files come from the
-variant ``eco``. The kit has one RC set, so the flow extracts one SPEF at each
+The forward unit stands as its ECO pixel_ready, made on its timing ECO, so
+its files come from the variant ``pixel_ready``, and the top's from its own
+variant ``pixel_ready``. The kit has one RC set, so the flow extracts one SPEF at each
 level, and it serves SS, TT and FF alike.
 
 .. list-table::
@@ -201,27 +205,28 @@ Plane engine (``plane_engine``, ``u_plane0`` to ``u_plane3``):
        orientations turn it toward the strip
      - both
    * - insertion at SS
-     - 316.3 to 447.6 ps to the register and SRAM clock pins, partition alone;
-       specification's limit 200 ps, missed. In flat timing the four pins are
-       reached 428.7 to 473.1 ps after the top's ``core_clk`` and each engine's
-       registers at most 412.1 to 412.4 ps after its pin
+     - 145.5 to 228.8 ps to the register and SRAM clock pins, partition alone
+       (R49's final layout check); specification's limit 200 ps, missed. In
+       R50's flat timing the four pins are reached 408.6 to 447.2 ps after the
+       top's ``core_clk`` and each engine's registers at most 204.7 to 204.8 ps
+       after its pin
      - ``func``
    * - skew at SS
-     - port registers within 41.0 ps of the mean clock arrival, 374.4 ps
-       (limit 47.05 ps); 131.3 ps between the earliest and latest clock pin. Flat
-       timing: 95.7 ps between the strip's stations and the engines' broadcast
+     - port registers within 10.8 ps of the mean clock arrival, 195.3 ps
+       (limit 47.05 ps), none of 199 over (R49's sign-off). R50's flat timing:
+       67.1 ps between the strip's stations and the engines' broadcast
        registers (limit 30 ps, missed)
      - ``func``
    * - IR share
-     - 1% of the 3% on VDD and VSS. R23: 4.62 mV (0.66%) and 4.78 mV (0.68%) by
-       the command; 5.13 mV (0.81%) and 5.31 mV (0.84%) with exact currents at
+     - 1% of the 3% on VDD and VSS. R49: 5.01 mV (0.72%) and 5.19 mV (0.74%) by
+       the command; 5.57 mV (0.88%) and 5.77 mV (0.92%) with exact currents at
        0.63 V
      - 
    * - layers
      - M1 to M6; signal pins on M4, VDD and VSS pins the M6 straps
      - 
    * - workload power
-     - 35.80 mW at TT, of which 20.16 mW SRAMs by their Liberty views
+     - 34.09 mW at TT in R49's sign-off, the SRAMs by their Liberty views
        (estimate)
      - ``func``
    * - outline
@@ -229,7 +234,7 @@ Plane engine (``plane_engine``, ``u_plane0`` to ``u_plane3``):
        52.8%; placed R0, MY, MX and R180
      - 
 
-Forward unit (``forward_unit``, ``u_forward``, variant ``eco``):
+Forward unit (``forward_unit``, ``u_forward``, variant ``pixel_ready``):
 
 .. list-table::
    :header-rows: 1
@@ -264,26 +269,25 @@ Forward unit (``forward_unit``, ``u_forward``, variant ``eco``):
        beside the die's horizontal centre line (184.68 um)
      - both
    * - insertion at SS
-     - 287.1 to 563.5 ps to the register and SRAM clock pins, partition alone
-       (the ECO database's clock report); specification's limit 200 ps,
-       missed. In flat timing the pin is reached 407.8 ps after the top's
-       ``core_clk`` and the registers at most 524.7 ps after the pin
+     - 160.0 to 263.3 ps to the register and SRAM clock pins, partition alone
+       (R49's final layout check, below); specification's limit 200 ps,
+       missed. In R50's flat timing the pin is reached 462.1 ps after the
+       top's ``core_clk`` and the registers at most 210.7 ps after the pin
      - ``func``
    * - skew at SS
-     - port registers up to 91.8 ps from the mean clock arrival, 359.3 ps,
-       171 of 179 over the 47.05 ps limit (missed); 276.5 ps between the earliest
-       and latest clock pin
+     - port registers within 23.3 ps of the mean clock arrival, 208.1 ps
+       (limit 47.05 ps), none of 179 over (R49's sign-off)
      - ``func``
    * - IR share
-     - 1% of the 3% on VDD and VSS. R23: 5.04 mV (0.72%) and 5.2 mV (0.74%) by
-       the command; 5.60 mV (0.89%) and 5.78 mV (0.92%) with exact currents at
-       0.63 V
+     - 1% of the 3% on VDD and VSS. R49: 5.99 mV (0.86%) and 5.71 mV (0.82%) by
+       the command; 6.65 mV (1.06%) and 6.34 mV (1.01%) with exact currents at
+       0.63 V, over the share (open)
      - 
    * - layers
      - M1 to M6; signal pins on M4, VDD and VSS pins the M6 straps
      - 
    * - workload power
-     - 50.92 mW at TT, of which 33.51 mW SRAMs by their Liberty views
+     - 49.58 mW at TT in R49's sign-off, the SRAMs by their Liberty views
        (estimate)
      - ``func``
    * - outline
@@ -292,23 +296,34 @@ Forward unit (``forward_unit``, ``u_forward``, variant ``eco``):
      - 
 
 ``make check-final`` reads the forward unit's clock report of the base
-database (364.2 to 560.6 ps in R23), not that of the ECO, while it checks the
-ECO's layout. The table gives the ECO's figures.
+database, not that of the ECO layouts, while it checks the layout of ECO
+pixel_ready.
 
 Flat timing
 -----------
 
 ``make flat-timing`` times the top with both partitions' final netlists and
-SPEF linked in (the forward unit's variant ``eco``), one sta session for each
-of SS and FF in ``func`` and ``shift``. It checks setup at SS and hold at FF,
-the spread between the strip's stations and the engines' broadcast registers,
-and each level's clock insertion. Its verdicts go to
-``BUILD_ROOT/flat_timing/summary.txt``, one PASS or FAIL line an item and a
-last line for the whole run, and each session writes
-``BUILD_ROOT/flat_timing/CORNER_MODE/paths.rpt`` and ``sta.log`` (in
-``func`` also ``clock_arrivals.txt``). Hold at SS and TT is not part of it.
-The hand-off set carries the summary and the four path reports. The R23 flat
-timing report under ``runs/`` gives the figures of R23.
+SPEF linked in (the forward unit's and the top's variant ``pixel_ready``),
+one sta session for each of SS, TT and FF in ``func`` and ``shift``, and
+one for each of SS and FF in the capture cycle, which is ``shift`` with
+``scan_en`` low, the word-clock flops still on ``core_clk``. It checks setup
+at SS (and at FF in the capture cycle) and hold at every corner, by group
+(broadcast, spectrum, sums, controls, and in the capture cycle the two
+directions between the word-clock flops and the core's), the spread between
+the strip's stations and the engines' broadcast registers, and each level's
+clock insertion. Its verdicts go to ``BUILD_ROOT/flat_timing/summary.txt``,
+one PASS or FAIL line an item and a last line for the whole run, and each
+session writes ``BUILD_ROOT/flat_timing/CORNER_MODE/paths.rpt`` and
+``sta.log`` (in ``func`` also ``clock_arrivals.txt``). The hand-off set
+carries the summary and the eight path reports.
+
+In R50, 10 of the 89 items fail. Setup and hold of every group pass at every
+corner (setup +4.7 ps at SS, hold +5.9 ps at FF in ``func``). The spread is
+67.1 ps at SS, 60.6 ps at TT and 52.7 ps at FF against 30 ps, the
+partitions' own insertion is 204.7 to 210.7 ps at SS against 200 ps, and
+hold in the capture cycle misses by 1.7 ps at FF from
+``u_receive_fifo/read_gray[0]`` into the read pointer's first synchronizer
+stage.
 
 Placer-DHR in the chip
 ----------------------

@@ -4,17 +4,18 @@ R50: the top's ECO routed whole on its kept guides
 R49's whole route of the top ECO's placement routed clean, but its fresh
 global route took the pass-control net ``net8121`` (from ``place8122`` at
 (302.94, 250.02) um to ``place8121`` at (303.97, 105.57) um and the pin
-``u_plane2/config_shift[2]``) north to y = 302 um, east to x = 361 um and south to
-y = 74 um, in 109 guides on M1 to M5. The base flow and the ECO's incremental global route
-both give that net 15 guides, with one M7 guide of 145 um. Its slew of
-883 ps, the setup miss into ``u_plane3`` and the top's other misses came
+``u_plane2/config_shift[2]``) north to y = 302 um, east to x = 361 um and
+south to y = 74 um, in 109 guides on M1 to M5. The base flow and the ECO's
+incremental global route both give that net 15 guides, with one M7 guide of
+145 um. The net's slew of 883 ps and the setup miss into ``u_plane3`` came
 from that route.
 
 The whole route now takes every signal wire off and routes again in detail
 on the guides that the database keeps: the base flow's global routes, and
 the ECO's own for the nets that it changed (commit 22149eb). A net to route
-with no guides stops the route (FLW-1043). The ECO's repair is unchanged, so
-the route is the one that the repair was made for.
+with no guides stops the route (FLW-1043). The ECO's repair is unchanged,
+and the kept guides hold every net that it did not change to its base
+route, whose extracted parasitics the repair timed.
 
 The run started at 13:16 in R49's clone, brought forward to commit 22149eb,
 from the database that R49's first ECO session had written after it
@@ -119,8 +120,9 @@ fail::
   FAIL  flat timing: 10 of 89 items failed
 
 The station and engine spread grew from 54.0 ps (R49) to 67.1 ps at SS, and
-from 45.1 to 52.7 ps at FF, on the new route's clock wires. The ECO's first session aligned the clock
-levels on the base route's extracted parasitics, before the whole route. The partitions' own insertion (204.7 to 210.7 ps) is
+from 45.1 to 52.7 ps at FF, with the new route of the clock nets. The ECO's first
+session aligned the clock levels on the base route's extracted parasitics,
+before the whole route. The partitions' own insertion (204.7 to 210.7 ps) is
 theirs and did not change. These items stay in signoff/pending.
 
 Not run
