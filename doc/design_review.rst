@@ -97,7 +97,7 @@ the changed section Clock insertion.
      - In the scan capture cycle the word-clock flops and the core flops run on ``core_clk``, but neither mode times the paths between them: a Gray pointer flop clocked 150 ps early fails hold into its synchronizer.
      - medium
      - First fix: the ``shift`` mode fixed only ``test_mode`` and left ``scan_en`` free, so that those paths were timed on ``core_clk``; the flow, which times ``func``, did not repair them, and the read pointer missed hold into its synchronizer by 670.6 ps at SS (R17). Now ``shift`` holds ``scan_en`` at 1, as the specification defines it, and cuts the hold check at that synchronizer's first-stage D pins, which take nothing in shift (proved on the final netlist). With the test clock moved to the mean arrival (R21) the write pointer's synchronizer is cut the same way. Flat timing times the capture cycle as a mode of its own: the shift constraints with ``scan_en`` at 0 and that cut lifted, since the proof holds only with scan enable high, at SS and FF for setup and hold, over the paths between the test clock mux's tree and the core flops (R29). A hold miss there needs delay on the pointer and storage paths into the other tree, made by a hold repair in that mode: the flow times ``func`` with the two clocks asynchronous and never repairs them, and in ``func`` that delay only has to stay within the crossings' bound of one core period without clock latency.
-     - ``make shift-proof``; sign-off timing in ``shift`` at SS and FF; flat timing in ``capture`` at SS and FF (open: not yet run on a layout of the top)
+     - ``make shift-proof``; sign-off timing in ``shift`` at SS and FF; flat timing in ``capture`` at SS and FF (R51 passes, hold +2.2 ps at FF after the ECO's RVT gates ahead of the read pointer's first stage; R50 -1.7 ps)
    * - DR-15
      - The plan's 17-bit bracket arithmetic overflows on the upper side: seed 65535 plus a half-width of 65535 needs 17 bits unsigned, 18 signed.
      - low

@@ -476,7 +476,10 @@ flow moves the test clock mux's ``core_clk`` input up its tree so that in
 registers (R21), and the FIFO pointers into either side's synchronizer can
 then miss hold in a capture cycle (the read pointer by 670.6 ps at SS with the
 word-clock flops clocked late in R17, the write pointer by 69.9 ps with them
-at the mean in R21's trial). The first-stage flops of both synchronizers
+at the mean in R21's trial). The top's ECO ends by giving the four gates
+ahead of the read pointer synchronizer's first stage their RVT flavor, which
+left 2.2 ps of hold at FF in the capture cycle (R51, against -1.7 ps with
+SLVT gates). The first-stage flops of both synchronizers
 capture an unknown value in a capture cycle, and the test program masks
 them. In ``shift`` their D pins take nothing, so the hold check there is cut,
 with a proof on the final netlist (``make shift-proof``).

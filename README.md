@@ -16,20 +16,23 @@ a PHY black box.
 gives SIGNOFF PASS: the plane engine (28 groups, setup +15.6 ps, hold
 +3.9 ps at FF) and the forward unit with ECO pixel_ready (29 groups, setup
 +0.5 ps, hold +1.7 ps at FF) in R49 (runs/r49_eco_pixel_ready.rst), and the
-top with ECO pixel_ready in R50 (runs/r50_top_eco_guides.rst), with 29
-groups, setup +4.7 ps at SS, hold +9.7 ps at FF and port skew 46.3 ps
-against 47.05 ps. R50 routes the top ECO's placement whole on the guides
-that the database keeps. R49's fresh global route had taken one
-pass-control net over 303 um of M3, and the top failed on slew, setup, hold
-and port skew. The design is not signed off, because three of the project's
-own checks fail. Flat timing fails 10 of 89 items (the station and engine
-spread, 67.1 ps at SS against 30 ps, the partitions' own clock insertion,
-204.7 to 210.7 ps against 200 ps, and -1.7 ps of hold at FF in the capture
-cycle). The partitions' clock insertion and the forward unit's
-exact-current IR (1.06% against its 1%) fail too. They stand in
-signoff/pending. R50 restarted from R49's first top ECO session, so no
-single `make signoff` has given these figures. Top figures that R50 did not
-measure are those of R44 and R47 (on R38's partitions), as each row names.
+top with ECO pixel_ready in R50 and R51 (runs/r50_top_eco_guides.rst,
+runs/r51_capture_hold.rst), with 29 groups, setup +4.7 ps at SS, hold
++9.7 ps at FF and port skew 46.3 ps against 47.05 ps. R50 routes the top
+ECO's placement whole on the guides that the database keeps. R49's fresh
+global route had taken one pass-control net over 303 um of M3, and the top
+failed on slew, setup, hold and port skew. R51 adds a step after the ECO's
+route that gives the four gates ahead of the read pointer's first
+synchronizer stage their RVT flavor, for the capture cycle's hold. The
+design is not signed off, because three of the project's own checks fail.
+Flat timing fails 8 of 89 items (the station and engine spread, 67.1 ps at
+SS against 30 ps, and the partitions' own clock insertion, 204.7 to
+210.7 ps against 200 ps). The partitions' clock insertion and the forward
+unit's exact-current IR (1.06% against its 1%) fail too. They stand in
+signoff/pending. R50 restarted from R49's first top ECO session and R51
+from R50's routed database, so no single `make signoff` has given these
+figures. Top figures that R51 did not measure are those of R44 and R47 (on
+R38's partitions), as each row names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
 
@@ -47,9 +50,9 @@ Two changes to the top come from trials on R44's databases and are in R45:
   30 ps), and hold from `result_ready` from -16.4 ps to a pass, and the
   command's timing groups pass (setup +6.4 ps, hold +6.5 ps at FF).
 
-Flat timing still fails on that spread (67.1 ps at SS in R50), on the
+Flat timing still fails on that spread (67.1 ps at SS in R51) and on the
 partitions' own clock insertion (204.7 to 210.7 ps against the
-specification's 200 ps) and on -1.7 ps of hold at FF in the capture cycle.
+specification's 200 ps).
 
 The PHY's VDD comes across its halo from the core grid, so that M8 and M9
 over it carry only VDDA and VSS (commit f64b6ee). The command's IR puts the
@@ -65,7 +68,7 @@ named (runs/index.rst), function figures from the CI run named in the table.
 |---|---|---|---|
 | bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 5ca0131 |
 | longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 5ca0131, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of the ECO configurations at commit 3251329 (top, forward unit; R50's top sign-off the same) and of commit eccb5a7 (engine) |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | mutant runs of the ECO configurations at commit 3251329 (top, forward unit; R50's and R51's top sign-offs the same) and of commit eccb5a7 (engine) |
 | RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | runs of the ECO configurations at commit 3251329 (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R49, the frozen RTL (R45 `make signoff` of commit 8b284e7 the same; R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
@@ -76,19 +79,19 @@ named (runs/index.rst), function figures from the CI run named in the table.
 | forward unit, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the frozen check against the timing ECO's layout (1 cell added, none moved or removed) | R49, ECO pixel_ready's configuration (R45, the frozen configuration: 28 passed; R42 the same; R38: SIGNOFF OPEN at commit 95d14c9 on that clock pin) |
 | forward unit register comparison with the RTL | pass | passes, with the ECO's RTL, and equivalence with the ECO's resynthesized netlist | R49, ECO pixel_ready (R45, R38, R25, R23, R22 the same; R14 to R21: 459 registers behind the delay lines) |
 | placed setup at SS, every level | at least -47 ps | engine -12.8 ps, forward unit -36.1 ps, top +19.8 ps | R45 `make signoff`, commit 8b284e7 (R38 the same; R31 the same for the partitions; R25: top +13.1 ps) |
-| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO's whole route on the kept guides, GDS merged with the forward unit's ECO layout; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R50, variant pixel_ready (R49 the same after a fresh global route; R44, commit cda15e8, ECO variant, the same; R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
-| top setup and hold, final (sign-off) | at least 0 | setup +4.7 ps at SS into `u_ranking/focus_nv[21]`; hold +9.7 ps at FF into `u_wavenumber/write_data_held[48]/SI` | R50, variant pixel_ready (R49 after a fresh global route: setup -30.1 ps at SS into `u_plane3/config_shift[2]`, hold -4.3 ps at FF; R47 on R44's base: +6.4 ps, +6.5 ps at FF; R44: setup -0.19 ps at SS, hold +6.1 ps at FF; R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the engine's and the forward unit's sign-offs passing (levels) | R50, ECO pixel_ready's configuration (R49: SIGNOFF FAIL on slack, clocks and electrical) |
-| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R50, variant pixel_ready with the forward unit's ECO netlist (R49 the same; R44 the same; R41 the same; R23: 25,297 flops) |
-| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | setup and hold of the broadcast, spectrum, sums and controls pass at SS, TT and FF (setup +4.7 ps at SS, hold +5.9 ps at FF); spread 67.1 ps at SS, 60.6 ps at TT, 52.7 ps at FF; own insertion 204.7 to 210.7 ps; capture-cycle hold -1.7 ps at FF; 10 of 89 items fail | R50, variant pixel_ready, `scripts/flat_timing.py` (R49: 13 of 89, controls -33.0 ps at SS, spread 54.0 ps at SS; R47 on R44's base: 10 of 89, spread 53.9 ps at SS; R44: 14 of 89) |
-| top port registers near the mean clock arrival | at most 47 ps | 46.3 ps at SS (`u_result/result_data[13]`), none of 74 over | R50, sign-off (R49: 48.6 ps, 6 of 74 over; R44: -23.7 to +29.1 ps from the mean after the tree build; R23: 72.6 ps) |
+| top, routed to GDS | 0 violations | 0 detailed-route violations after the ECO's whole route on the kept guides, GDS merged with the forward unit's ECO layout; the command's DRC passes on 415 of the 2,072 windows, LVS passes | R51 on R50's route, variant pixel_ready (R49 the same after a fresh global route; R44, commit cda15e8, ECO variant, the same; R41: the command's DRC passes on 415 of the 2,072 windows, LVS passes; R38: the ECO stopped on 267 routing violations) |
+| top setup and hold, final (sign-off) | at least 0 | setup +4.7 ps at SS into `u_ranking/focus_nv[21]`; hold +9.7 ps at FF into `u_wavenumber/write_data_held[48]/SI` | R51, variant pixel_ready (R50 the same; R49 after a fresh global route: setup -30.1 ps at SS into `u_plane3/config_shift[2]`, hold -4.3 ps at FF; R47 on R44's base: +6.4 ps, +6.5 ps at FF; R44: setup -0.19 ps at SS, hold +6.1 ps at FF; R41: setup -9.9 ps at SS from result_ready, 7 endpoints; R38 base variant: -12.5 ps, hold -18.1 ps at FF) |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, with the engine's and the forward unit's sign-offs passing (levels) | R51, ECO pixel_ready's configuration (R50 the same; R49: SIGNOFF FAIL on slack, clocks and electrical) |
+| scan flush of the top's 16 chains with the partitions | all pass | 25,391 flops, all 16 chains pass (chain 15: the 608 word-clock flops) | R51, variant pixel_ready with the forward unit's ECO netlist (R50 and R49 the same; R44 the same; R41 the same; R23: 25,297 flops) |
+| flat timing, inter-level groups | at least 0; stations and engines within 30 ps | setup and hold of the broadcast, spectrum, sums and controls pass at SS, TT and FF (setup +4.7 ps at SS, hold +5.9 ps at FF); capture-cycle hold +2.2 ps at FF; spread 67.1 ps at SS, 60.6 ps at TT, 52.7 ps at FF; own insertion 204.7 to 210.7 ps; 8 of 89 items fail | R51, variant pixel_ready, `scripts/flat_timing.py` (R50: 10 of 89, capture-cycle hold -1.7 ps at FF; R49: 13 of 89, controls -33.0 ps at SS, spread 54.0 ps at SS; R47 on R44's base: 10 of 89, spread 53.9 ps at SS; R44: 14 of 89) |
+| top port registers near the mean clock arrival | at most 47 ps | 46.3 ps at SS (`u_result/result_data[13]`), none of 74 over | R51, sign-off (R50 the same; R49: 48.6 ps, 6 of 74 over; R44: -23.7 to +29.1 ps from the mean after the tree build; R23: 72.6 ps) |
 | top setup and hold at SS, global routing | at least 0, no overflow | setup +0.8 ps, hold +25.1 ps in the stage report, overflow 0 | R44 (R38 built again at commit 9bbfbf7: +0.6 ps and +13.3 ps; R38's own tree: -73.3 ps) |
 | top hold in shift at SS, global routing | at least 0 | worst +51.5 ps; scan_in[15] +539.7 ps | R21 trial on R20's placement, commit 96bfd69 (R20 sign-off: -200.4 ps at scan_in[15]) |
 | top register clock latency at SS | balanced with the partitions' registers | top registers 686.7 to 906.6 ps, partitions' registers 662.5 to 961.6 ps | R20, flat timing (R17: 663.7 to 967.6 and 594.8 to 952.0 ps) |
 | exact-current IR, partitions at workload power | 1% each | engine 0.88% / 0.92%, forward 1.06% / 1.01% (VDD / VSS), the forward unit over | R49, the forward unit with ECO pixel_ready (R45 `make signoff` of commit 8b284e7: engine the same, forward 1.05% / 1.01%; R23: engine 0.81% / 0.84%, forward 0.89% / 0.92%) |
-| top clock slew | at most 60 ps | passes on every clock pin (32.5 ps at TT) | R50, variant pixel_ready (R49: 37.3 ps; R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
-| top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.541% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R50, variant pixel_ready (R49: VSS 1.562%; R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
-| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.27% (at `sram_clock_repeater_9_1`), VSS 1.63% (at `sram_clock_buffer_10`); VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R50, variant pixel_ready, `scripts/ir_exact.py`, with R49's partition runs (R49: VDD 1.20%, VSS 1.65%; R44 on R38's partitions: VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; R41: VDD 2.40%, VSS 2.20%) |
+| top clock slew | at most 60 ps | passes on every clock pin (32.5 ps at TT) | R51, variant pixel_ready (R50 the same; R49: 37.3 ps; R44 passes; R41: 87.0 ps at TT on 37 of 3,658 pins, the spectrum and wavenumber write registers; R23: 111.2 ps) |
+| top IR drop, sign-off (command's currents) | 2% | VDD 1.399%, VSS 1.541% (at `sram_clock_buffer_10`), VDDA 0.254%, all pass | R51, variant pixel_ready (R50 the same; R49: VSS 1.562%; R44: VSS 2.152% at a port-leaf repeater beside a spectrum SRAM; R41: VDD 2.105%, VSS 2.002%; R23: VDD 3.35% at the PHY) |
+| top IR drop, exact currents (own script) | 2% at the top, 3% summed; VDDA 2% | VDD 1.27% (at `sram_clock_repeater_9_1`), VSS 1.63% (at `sram_clock_buffer_10`); VDDA 0.25% (0.087 ohm at 18 mA); summed with the partitions VDD 1.89%, VSS 1.72%; M8 and M9 over the PHY carry only VDDA and VSS, no signal wire over it | R51, variant pixel_ready, `scripts/ir_exact.py`, with R49's partition runs (R50 the same; R49: VDD 1.20%, VSS 1.65%; R44 on R38's partitions: VDD 2.10%, VSS 2.38% at the port-leaf repeaters beside a spectrum SRAM; R41: VDD 2.40%, VSS 2.20%) |
 | scan flush of every chain | all pass | engine 2 x 1,811, forward 3 x 1,811 + 1,812 pass | R18 netlists (R10, R14 the same) |
 | partition clock insertion at SS | under 200 ps | own insertion in flat timing: engines 204.7 to 204.8 ps, forward unit 211.9 ps | R41 flat timing of R38's routed top with its ECO (R23: 412.4 and 524.7 ps own insertion) |
 | SLVT share of cells | at most 28% | engine 19.2%, forward 22.7%, top 18.0% | R10, top R20 |
@@ -151,18 +154,19 @@ rebuilds the frozen databases from it:
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Top (R50). The command passes it with setup +4.7 ps at SS, hold +9.7 ps
+- Top (R51). The command passes it with setup +4.7 ps at SS, hold +9.7 ps
   at FF and port skew 46.3 ps against 47.05 ps, so the port skew has
   0.75 ps to spare.
-- Flat timing of R50 fails 10 of 89 items: the station and engine spread
+- Flat timing of R51 fails 8 of 89 items: the station and engine spread
   (67.1 ps at SS, 60.6 ps at TT, 52.7 ps at FF against 30 ps; R49 54.0 ps
-  at SS, R44 121.3 ps), the partitions' own insertion (204.7 to 210.7 ps)
-  and -1.7 ps of hold at FF in the capture cycle at the read pointer's
-  synchronizer, which no flow step repairs. The ECO aligns the levels' means
-  on the base route's parasitics, and R50's whole route then moved the
-  spread by 13.1 ps at SS. With the levels' means aligned at SS, the spread
-  left is that inside the two groups, and about 17 ps of the offset stays
-  at FF (DR-35).
+  at SS, R44 121.3 ps) and the partitions' own insertion (204.7 to
+  210.7 ps). The ECO aligns the levels' means on the base route's
+  parasitics, and R50's whole route then moved the spread by 13.1 ps at SS.
+  With the levels' means aligned at SS, the spread left is that inside the
+  two groups, and about 17 ps of the offset stays at FF (DR-35). The
+  capture cycle's hold at the read pointer's synchronizer passes by 2.2 ps
+  at FF, from the RVT gates that the ECO's last step puts ahead of it; no
+  flow step times that mode.
 - The top's clock tree. Commit 9bbfbf7 gives each moved result-link leaf
   and each SRAM branch a repeater beside its tap (R40), and R43 moves each
   last tree buffer that drives registers only to them, which took the
