@@ -31,8 +31,10 @@ SS against 30 ps, and the partitions' own clock insertion, 204.7 to
 unit's exact-current IR (1.06% against its 1%) fail too. They stand in
 signoff/pending. R50 restarted from R49's first top ECO session and R51
 from R50's routed database, so no single `make signoff` has given these
-figures. Top figures that R51 did not measure are those of R44 and R47 (on
-R38's partitions), as each row names.
+figures. `make handoff` built the hand-off set from R51's top and R49's
+partitions, and its check passes on all 42 files. Top figures that R51 did
+not measure are those of R44 and R47 (on R38's partitions), as each row
+names.
 
 Two changes to the top come from trials on R44's databases and are in R45:
 
@@ -300,5 +302,5 @@ the forward unit's ports, the four-state simulation, the flow through placement 
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
 must fail), a negative case of the shift exception proof, and `signoff run
---early` at every level. `.ci/run` of commit 07435ba passed all 22 steps in 32 minutes, run at low priority beside R49 from a clean clone with an empty HOME.
+--early` at every level. `.ci/run` of commit 12ecd85 passed all 22 steps in 24 minutes, run from a clean clone with an empty HOME.
 `build/` is a link to a folder outside the checkout and is not committed.
