@@ -605,7 +605,7 @@ Requests that meet
      - no effect beyond the flushed FIFO
    * - both resets together
      - as a core reset
-   * - a word in the first six ``word_clk`` cycles after a reset pin rises
-     - discarded; the parser waits for the next header
+   * - a word in the first five ``word_clk`` cycles after a reset pin rises
+     - discarded, and a word in the sixth may be; the parser waits for the next header
    * - receive FIFO full
      - words are dropped; the next word that enters is an overflow marker, which cuts any open packet short

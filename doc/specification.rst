@@ -529,8 +529,9 @@ domain the same 32 ns cover the synchronizer (two edges), a partition's
 boundary register (one edge), a clock gate's latch and one gated edge, which
 is 34 core cycles against the six needed.
 
-Words in the first six ``word_clk`` cycles after a reset pin rises are
-discarded. The parser then waits for the next header.
+Words in the first five ``word_clk`` cycles after a reset pin rises are
+discarded, and a word in the sixth may be. The parser then waits for the next
+header.
 
 Floorplan
 ---------
