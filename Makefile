@@ -121,12 +121,16 @@ bench-%: eco-rtl
 	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.bench
 
 # The forward unit's bench at its own ports is an extra bench, which sign-off's
-# bench check does not run, so it is built and run here, on the ECO's RTL. The
-# kit's fakeram model ORs each write into the old word, so the copy writes the
-# word alone, as sign-off's model does. The clock gate cell takes the
-# four-state check's model.
+# bench check does not run, so it is built and run here, on the ECO's RTL, each
+# case in a run and log of its own. The kit's fakeram model ORs each write
+# into the old word, so the copy writes the word alone, as sign-off's model
+# does. The clock gate cell takes the four-state check's model. The design's
+# file list names the ECO's copy under build/, which is read from BUILD_ROOT
+# instead, so that a run in another build folder simulates the copy that its
+# own eco-rtl wrote.
 FORWARD_PORTS = $(BUILD_ROOT)/bench_forward_ports
 FORWARD_JSON = designs/forward_unit_pixel_ready.json
+FORWARD_CASES = forward_ports forward_next_frame forward_reset
 
 bench-forward-ports: eco-rtl
 	rm -rf $(FORWARD_PORTS)
@@ -134,17 +138,29 @@ bench-forward-ports: eco-rtl
 	sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
 		$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(FORWARD_PORTS)/fakeram_256x128.v
 	grep -q "<= *(wd_in) *;" $(FORWARD_PORTS)/fakeram_256x128.v
-	files=$$(python3 -c "import json; print(' '.join(json.load(open('$(FORWARD_JSON)'))['files']))") && \
+	files=$$(python3 -c "import json, re; print(' '.join(re.sub('^build/', '$(BUILD_ROOT)/', name) \
+		for name in json.load(open('$(FORWARD_JSON)'))['files']))") && \
+	ls $$files > /dev/null && \
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 		--x-initial unique --x-assign unique --top-module forward_unit_tb -Mdir $(FORWARD_PORTS)/obj \
 		$$files tests/xcheck/ICGx1_ASAP7_75t_R.sv $(FORWARD_PORTS)/fakeram_256x128.v tb/forward_unit_tb.sv \
 		> $(FORWARD_PORTS)/build.log 2>&1 || { tail -n 20 $(FORWARD_PORTS)/build.log; exit 1; }
-	period=$$(python3 -c "import json; print(json.load(open('$(FORWARD_JSON)'))['clocks'][0]['period_ns'])") && \
-	timeout 60 $(FORWARD_PORTS)/obj/Vforward_unit_tb +verilator+seed+1 +case=forward_ports +period_ns=$$period \
-		> $(FORWARD_PORTS)/run.log 2>&1; status=$$?; \
-	cat $(FORWARD_PORTS)/run.log; \
-	[ $$status -eq 0 ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal\|readmem file not found" $(FORWARD_PORTS)/run.log && \
-	[ "$$(grep -v '^- \|^ *$$' $(FORWARD_PORTS)/run.log | tail -n 1)" = "BENCH PASS" ]
+	period=$$(python3 -c "import json; print(json.load(open('$(FORWARD_JSON)'))['clocks'][0]['period_ns'])") || exit 1; \
+	failed=""; \
+	for case in $(FORWARD_CASES); do \
+		log=$(FORWARD_PORTS)/$$case.log; \
+		timeout 60 $(FORWARD_PORTS)/obj/Vforward_unit_tb +verilator+seed+1 +case=$$case +period_ns=$$period \
+			> $$log 2>&1; status=$$?; \
+		cat $$log; \
+		if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal\|readmem file not found" $$log && \
+			[ "$$(grep -v '^- \|^ *$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "case $$case: pass"; \
+		else \
+			echo "case $$case: FAIL (exit status $$status, log $$log)"; \
+			failed="$$failed $$case"; \
+		fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench-forward-ports failed:$$failed"; exit 1; }
 
 mutants: $(addprefix mutants-,$(CONFIGS))
 

@@ -465,7 +465,7 @@ Forward unit (``forward_unit``):
    * - ``pixel_ready``
      - out
      - 1
-     - 0 from the second cycle after the frame's 16,384th pixel until ``spectrum_done``; 1 from the third cycle after ``core_rst_n`` rises (the cycle that ends with the third ``core_clk`` edge after the rise), through an abort and from the cycle of ``spectrum_done``
+     - 0 from the cycle after the frame's 16,384th pixel until ``spectrum_done``, and from the cycle after the first ``core_clk`` edge at which ``core_rst_n`` is 0; 1 from the third cycle after ``core_rst_n`` rises (the cycle that ends with the third ``core_clk`` edge after the rise), through an abort and from the cycle of ``spectrum_done``
    * - ``frame_abort``
      - in
      - 1
@@ -493,10 +493,12 @@ Forward unit (``forward_unit``):
 
 A pixel is transferred in a cycle in which ``pixel_valid`` and ``pixel_ready``
 are both 1. ``pixel_valid`` is asserted only for the pixels of an accepted
-frame. A pixel offered in the cycle after the frame's 16,384th, while
-``pixel_ready`` is still 1, is not taken, so the next frame's first pixel is
-offered only after ``spectrum_done``. ``frame_abort`` is asserted only between
-a frame's first pixel and its last, and the unit takes it in any busy state. The unit is
+frame. The next frame's first pixel may be offered from the cycle after the
+16,384th, and it is held until ``pixel_ready`` takes it, in the cycle of
+``spectrum_done`` at the earliest. A pixel transferred in the cycle that ends with the first
+edge at which ``core_rst_n`` is 0 is lost with the frame in flight.
+``frame_abort`` is asserted only between a frame's first pixel and its last,
+and the unit takes it in any busy state. The unit is
 idle again two cycles after it, and ``pixel_first`` may come in the third.
 
 Plane engine (``plane_engine``):

@@ -11,22 +11,36 @@ that a test can reach gets a test instead.
 Forward unit at its own ports
 -----------------------------
 
-The top's parser cannot offer a pixel in the first cycles after a core reset,
-so the forward unit's pixel port is also tested alone (``forward_unit_tb``,
-case ``forward_ports``). The bench offers pixel 0 from the first cycle after
-``core_rst_n`` rises and holds it until ``pixel_ready`` takes it, then sends
-the other 16,383 pixels one per cycle. It checks ``pixel_ready`` in every
-cycle, each of the 1,024 spectrum words against the model, and
-``spectrum_done`` 8,512 cycles after the last pixel. The frozen RTL fails
-it, since it takes pixel 0 in each of the two cycles in which ``pixel_ready``
-is 0 (``make bench-forward-ports FORWARD_JSON=designs/forward_unit.json``
-shows it). The RTL of ECO pixel_ready passes it.
+The top's parser offers no pixel in the first cycles after a core reset,
+nor the next frame's first pixel right after a frame, so the forward unit's
+pixel port is also tested alone (``forward_unit_tb``). Every case checks
+``pixel_ready`` in every cycle against the port table from the power-up reset
+on, each of a frame's 1,024 spectrum words against the model, and
+``spectrum_done`` 8,512 cycles after the frame's last pixel.
+
+* ``forward_ports``: pixel 0 offered from the first cycle after
+  ``core_rst_n`` rises and held until ``pixel_ready`` takes it, then the other
+  16,383 pixels one per cycle.
+* ``forward_next_frame``: a frame, then the next frame's first pixel offered
+  from the cycle after the 16,384th and held until it is taken, then its
+  other pixels. The second frame has its own pixels (case file
+  ``forward_second_frame``).
+* ``forward_reset``: ``core_rst_n`` at 0 for four cycles in the middle of a
+  frame's pixels, then a whole frame.
+
+The RTL of ECO pixel_ready passes all three. The RTL of the ECO as R49 built
+it (commit 1ad2aae) and the frozen RTL fail all three in the cycle after the
+first edge of the power-up reset, where ``pixel_ready`` is still 1. With that
+check left out, R49's RTL fails ``forward_ports`` and ``forward_next_frame``
+in the cycle after the frame's last pixel, where ``pixel_ready`` is still 1
+(the next frame's first pixel is then lost and the second frame gives no
+spectrum), and ``forward_reset`` in the cycle after the reset's first edge.
 
 The command's bench check does not run an extra bench, so ``make
-bench-forward-ports`` runs it in CI, on the ECO's RTL. Its runs count for the
-mutants and coverage of the forward unit's ECO configuration. It covers one
-frame with one pair of offsets, without gaps in ``pixel_valid``,
-``frame_abort`` or a second frame.
+bench-forward-ports`` runs the three in CI, on the ECO's RTL. Their runs
+count for the mutants and coverage of the forward unit's ECO configuration.
+They cover one pair of offsets, without gaps in ``pixel_valid`` or
+``frame_abort``.
 
 Surviving mutants
 -----------------

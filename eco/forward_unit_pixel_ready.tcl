@@ -1,10 +1,12 @@
 # ECO PIXEL_READY ON THE FORWARD UNIT'S ROUTED LAYOUT
-# pixel_valid is registered with pixel_ready, as eco/forward_unit_pixel_ready.patch
-# writes it: one AND2 ahead of the D pin of pixel_valid_q, fed by the D pin's
-# net and by the true output of the pixel_ready register. The gate takes the
-# filler sites nearest that D pin, every other cell stays where it is, and
-# the block is routed again on that placement. The result is the variant's
-# 6_1_fill.odb, from which the flow's final report and GDS merge run as usual.
+# The gates that eco/forward_unit_pixel_ready.patch writes: one AND2 ahead of
+# the D pin of pixel_valid_q, fed by the D pin's net and by the true output
+# of the pixel_ready register, and eight gates ahead of the pixel_ready
+# register's D pin, which clear it in the cycle after the
+# frame's last pixel and in the first cycle of a reset. The gates take filler
+# sites, every other cell stays where it is, and the block is routed again on
+# that placement. The result is the variant's 6_1_fill.odb, from which the
+# flow's final report and GDS merge run as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(ECO_SOURCE)
@@ -113,84 +115,224 @@ while 1 {
 utl::info FLW 1057 "pixel_valid_q D net [$valid_net getName], pixel_ready register's true output [$ready_net getName]."
 
 # PLACE
-# The fillers nearest the D pin, within three rows, that hold the gate's
-# width in one unbroken run of sites.
-set master [$db findMaster AND2x2_ASAP7_75t_R]
-set width [$master getWidth]
+# A gate takes the fillers nearest a point, within three rows, that hold its
+# width in one unbroken run of sites. Every other cell stays where it is.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set fill_masters $::env(FILL_CELLS)
-set pin_x [[$d_term getBBox] xCenter]
-set pin_y [[$d_term getBBox] yCenter]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_masters $::env(FILL_CELLS)
 
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_masters} continue
-  lassign [$inst getLocation] x y
-  if {abs($y - $pin_y) > 3 * $row_height} continue
-  dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-}
-set best {}
-dict for {y cells} $fillers {
-  set cells [lsort -integer -index 0 $cells]
-  set run {}
-  foreach cell [concat $cells [list {-1 -1 NULL}]] {
-    lassign $cell x_low x_high inst
-    if {[llength $run] && $x_low == [lindex $run end 1]} {
-      lappend run $cell
-      continue
-    }
-    # A finished run: the gate's site nearest the pin within it
-    if {[llength $run]} {
-      set start [lindex $run 0 0]
-      set end [lindex $run end 1]
-      if {$end - $start >= $width} {
-        set x [expr {$pin_x - $width / 2}]
-        set x [expr {max($start, min($x, $end - $width))}]
-        set x [expr {$start + (($x - $start) / $site_width) * $site_width}]
-        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y $run]
+proc place_gate {block master name point_x point_y} {
+  set width [$master getWidth]
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::fill_masters} continue
+    lassign [$inst getLocation] x y
+    if {abs($y - $point_y) > 3 * $::row_height} continue
+    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+  }
+  set best {}
+  dict for {y cells} $fillers {
+    set cells [lsort -integer -index 0 $cells]
+    set run {}
+    foreach cell [concat $cells [list {-1 -1 NULL}]] {
+      lassign $cell x_low x_high inst
+      if {[llength $run] && $x_low == [lindex $run end 1]} {
+        lappend run $cell
+        continue
+      }
+      # A finished run: the gate's site nearest the point within it
+      if {[llength $run]} {
+        set start [lindex $run 0 0]
+        set end [lindex $run end 1]
+        if {$end - $start >= $width} {
+          set x [expr {$point_x - $width / 2}]
+          set x [expr {max($start, min($x, $end - $width))}]
+          set x [expr {$start + (($x - $start) / $::site_width) * $::site_width}]
+          set distance [expr {abs($x + $width / 2 - $point_x) + abs($y + $::row_height / 2 - $point_y)}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y $run]
+          }
         }
       }
-    }
-    set run {}
-    if {$inst ne "NULL"} {
-      set run [list $cell]
+      set run {}
+      if {$inst ne "NULL"} {
+        set run [list $cell]
+      }
     }
   }
-}
-if {![llength $best]} {
-  utl::error FLW 1058 "No run of filler sites within three rows of pixel_valid_q holds the gate."
-}
-lassign $best distance gate_x gate_y run
-set removed {}
-foreach cell $run {
-  lassign $cell x_low x_high inst
-  if {$x_high <= $gate_x || $x_low >= $gate_x + $width} continue
-  lappend removed [$inst getName]
-  odb::dbInst_destroy $inst
-}
-set orient R0
-foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] == $gate_y} {
-    set orient [$row getOrient]
+  if {![llength $best]} {
+    utl::error FLW 1058 "No run of filler sites within three rows of the point for $name holds the gate."
   }
+  lassign $best distance gate_x gate_y run
+  set removed 0
+  foreach cell $run {
+    lassign $cell x_low x_high inst
+    if {$x_high <= $gate_x || $x_low >= $gate_x + $width} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  set orient R0
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $gate_y} {
+      set orient [$row getOrient]
+    }
+  }
+  set gate [odb::dbInst_create $block $master $name]
+  $gate setOrient $orient
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  utl::info FLW 1059 "Gate $name at ([format %.3f [$block dbuToMicrons $gate_x]], [format %.3f [$block dbuToMicrons $gate_y]]) $orient, [format %.2f [$block dbuToMicrons $distance]] um from its point, in place of $removed fillers."
+  return $gate
 }
 
-# CONNECT
-set gate [odb::dbInst_create $block $master pixel_valid_ready_gate]
-$gate setOrient $orient
-$gate setLocation $gate_x $gate_y
-$gate setPlacementStatus PLACED
+# Middle of a set of pins
+proc pins_center {terms} {
+  set x 0
+  set y 0
+  foreach term $terms {
+    set box [$term getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
+}
+
+proc gate_cell {block name master_name point connections output} {
+  set gate [place_gate $block [[ord::get_db] findMaster $master_name] $name {*}$point]
+  foreach {pin net} $connections {
+    [$gate findITerm $pin] connect $net
+  }
+  [$gate findITerm Y] connect $output
+  return $gate
+}
+
+# PIXEL_VALID WITH PIXEL_READY
 set gated_net [odb::dbNet_create $block pixel_valid_ready]
 $d_term disconnect
 $d_term connect $gated_net
-[$gate findITerm A] connect $valid_net
-[$gate findITerm B] connect $ready_net
-[$gate findITerm Y] connect $gated_net
+gate_cell $block pixel_valid_ready_gate AND2x2_ASAP7_75t_R [pins_center [list $d_term]] \
+  [list A $valid_net B $ready_net] $gated_net
+
+# LAST PIXEL AND RESET
+# The pixel_ready register's D is ANDed with an AOI21 of the reset register's
+# D (the inverse of core_rst_n, behind the hold buffers that the flow put on
+# its way) and of the frame's last transfer: pixel_valid, pixel_ready, no
+# abort, line_count at 127 and sample_count at 126 with a pixel in
+# pixel_valid_q or at 127 without. The registers give QN, so all ones is a
+# NOR of ORs, and the last sample bit is an XOR with pixel_valid_q's QN.
+proc register_qn {block name} {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    utl::error FLW 1062 "The register $name is missing from the layout."
+  }
+  set term [$flop findITerm QN]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1063 "The register $name has no net on QN."
+  }
+  return [list $net $term]
+}
+
+# The database escapes the brackets of a register name
+set count_pins {}
+foreach {count bit} {line_count 0 line_count 1 line_count 2 line_count 3 line_count 4 line_count 5 line_count 6
+                     sample_count 1 sample_count 2 sample_count 3 sample_count 4 sample_count 5 sample_count 6
+                     sample_count 0} {
+  lappend count_pins [register_qn $block "${count}\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+set valid_q_pin [register_qn $block {pixel_valid_q$_DFF_P_}]
+set abort_q_pin [register_qn $block {frame_abort_q$_DFF_P_}]
+
+set reset_flop [$block findInst {reset$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  utl::error FLW 1064 "The reset register is missing from the layout."
+}
+set reset_d_net [[$reset_flop findITerm D] getNet]
+set net $reset_d_net
+set inversions 0
+while 1 {
+  lassign [net_driver $net] kind inst
+  if {$kind eq "port"} {
+    if {$inst ne "core_rst_n"} {
+      utl::error FLW 1065 "The reset register is fed from port $inst, not core_rst_n."
+    }
+    break
+  }
+  if {$kind eq ""} {
+    utl::error FLW 1066 "Net [$net getName] ahead of the reset register has no driver."
+  }
+  switch [cell_kind $inst] {
+    buffer {}
+    inverter {
+      incr inversions
+    }
+    default {
+      utl::error FLW 1067 "The reset register is fed through [$inst getName] ([[$inst getMaster] getName])."
+    }
+  }
+  set net [[$inst findITerm A] getNet]
+}
+if {$inversions % 2 != 1} {
+  utl::error FLW 1069 "The path from core_rst_n to the reset register has $inversions inverters, not an odd number."
+}
+
+proc pin_nets {pins} {
+  set nets {}
+  foreach pin $pins {
+    lappend nets [lindex $pin 0]
+  }
+  return $nets
+}
+
+proc pin_terms {pins} {
+  set terms {}
+  foreach pin $pins {
+    lappend terms [lindex $pin 1]
+  }
+  return $terms
+}
+
+set zeros {}
+foreach {name master first last} {
+  line_low OR4x1_ASAP7_75t_R 0 3
+  line_high OR4x1_ASAP7_75t_R 4 7
+  sample OR5x1_ASAP7_75t_R 8 12
+} {
+  set pins [lrange $count_pins $first $last]
+  set output [odb::dbNet_create $block frame_zero_$name]
+  set connections {}
+  foreach pin {A B C D E} net [pin_nets $pins] {
+    if {$net eq ""} break
+    lappend connections $pin $net
+  }
+  gate_cell $block frame_zero_${name}_gate $master [pins_center [pin_terms $pins]] $connections $output
+  lappend zeros $output
+}
+set counted_pins [lrange $count_pins 0 12]
+set ones_net [odb::dbNet_create $block frame_ones]
+gate_cell $block frame_ones_gate NOR3x2_ASAP7_75t_R [pins_center [pin_terms $counted_pins]] \
+  [list A [lindex $zeros 0] B [lindex $zeros 1] C [lindex $zeros 2]] $ones_net
+
+set first_pins [list [lindex $count_pins 13] $valid_q_pin]
+set first_net [odb::dbNet_create $block frame_sample_first]
+gate_cell $block frame_sample_first_gate XOR2x1_ASAP7_75t_R [pins_center [pin_terms $first_pins]] \
+  [list A [lindex $first_pins 0 0] B [lindex $first_pins 1 0]] $first_net
+
+set ready_d [$ready_flop findITerm D]
+set ready_d_net [$ready_d getNet]
+set transfer_net [odb::dbNet_create $block frame_last_transfer]
+gate_cell $block frame_last_transfer_gate AND4x1_ASAP7_75t_R [pins_center [list $ready_d]] \
+  [list A $first_net B $valid_net C $ready_net D [lindex $abort_q_pin 0]] $transfer_net
+set hold_net [odb::dbNet_create $block pixel_ready_hold]
+gate_cell $block pixel_ready_hold_gate AOI21x1_ASAP7_75t_R [pins_center [list $ready_d]] \
+  [list A1 $transfer_net A2 $ones_net B $reset_d_net] $hold_net
+set next_net [odb::dbNet_create $block pixel_ready_next]
+$ready_d disconnect
+$ready_d connect $next_net
+gate_cell $block pixel_ready_next_gate AND2x2_ASAP7_75t_R [pins_center [list $ready_d]] \
+  [list A $ready_d_net B $hold_net] $next_net
+utl::info FLW 1068 "pixel_ready's D net [$ready_d_net getName] gated by the frame's last transfer and [$reset_d_net getName]."
 global_connect
-utl::info FLW 1059 "Gate [$gate getName] at ([format %.3f [$block dbuToMicrons $gate_x]], [format %.3f [$block dbuToMicrons $gate_y]]) $orient, [format %.2f [$block dbuToMicrons $distance]] um from the D pin, in place of [llength $removed] fillers: [join $removed { }]"
 check_placement -verbose
 
 # REROUTE
@@ -213,8 +355,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # Global-route parasitics now stand in for every net, so only the gate's own
 # paths are read here.
 estimate_parasitics -global_routing
-report_checks -through [get_pins pixel_valid_ready_gate/Y] -path_delay max -digits 1
-report_checks -through [get_pins pixel_valid_ready_gate/Y] -path_delay min -digits 1
+foreach gate {pixel_valid_ready_gate pixel_ready_next_gate frame_ones_gate frame_last_transfer_gate} {
+  report_checks -through [get_pins $gate/Y] -path_delay max -digits 1
+  report_checks -through [get_pins $gate/Y] -path_delay min -digits 1
+}
 
 # DETAILED ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
