@@ -113,8 +113,9 @@ final-placer_dhr: route-placer_dhr
 	$(call TOP_STAGE_REPORT,6_final)
 
 # Timing ECO on the routed database, as the variant eco, with the capture
-# cycle's hold at the read pointer's synchronizer repaired after routing, which
-# then takes the flow's final report and GDS merge.
+# cycle's hold at the read pointer's synchronizer and the stations' control
+# clock repaired after routing, which then takes the flow's final report and
+# GDS merge.
 TOP_ECO = $(TOP_BUILD)/orfs/results/asap7/placer_dhr/eco
 
 # A detailed route that stops on a pin leaves a retry mark, and routes again
@@ -134,6 +135,8 @@ eco-placer_dhr: final-placer_dhr
 	done
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/capture_hold.tcl \
 		RUN_LOG_NAME_STEM=6_eco_capture_hold
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_REPO)/flow/placer_dhr/station_clock.tcl \
+		RUN_LOG_NAME_STEM=6_eco_station_clock
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_BUILD)/orfs/objects/asap7/placer_dhr/eco/klayout.lyt
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds-merged
