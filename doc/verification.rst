@@ -45,8 +45,8 @@ They cover one pair of offsets, without gaps in ``pixel_valid`` or
 Surviving mutants
 -----------------
 
-Lines of ``forward_unit.sv`` are those of the ECO's RTL copy, three lines on
-from the frozen file.
+Lines of ``forward_unit.sv`` are those of the ECO's RTL copy, eight lines on
+from the frozen file after its pixel-ready logic.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,17 @@ from the frozen file.
        interface allows ``pixel_valid`` only for the pixels of an accepted
        frame, the first of them with ``pixel_first``.
    * - forward_unit 91
-     - ``forward_unit.sv:291``
+     - ``forward_unit.sv:296``
      - ``block`` is read only while ``output_active`` is set, which an abort or
        a reset clears, and a frame start zeroes it first. The top uses
        ``spectrum_address`` only with a write.
    * - forward_unit 105
-     - ``forward_unit.sv:282``
+     - ``forward_unit.sv:287``
      - During the skip windows only slot 0 is reloaded, and the real position-0
        output overwrites it. No write is added, and the top samples
        ``spectrum_data`` only on ``spectrum_write``.
    * - placer_dhr 100
-     - ``forward_unit.sv:282`` (``skip_count == 8'd0`` stuck at 1)
+     - ``forward_unit.sv:287`` (``skip_count == 8'd0`` stuck at 1)
      - Shown equal at the top's ports by a bounded proof.
    * - placer_dhr 110
      - ``pixel_unpacker.sv:133`` (the skid register's hold)
@@ -122,5 +122,5 @@ Tests added for survivors
   parser without its one-cycle hold after a register write fails it (DR-17).
 - The ``forward_ports`` case checks the forward unit's outputs while
   ``core_rst_n`` is low, which catches a stray ``spectrum_write`` on reset
-  (forward mutant 19, ``forward_unit.sv:342``), a survivor while the unit was
+  (forward mutant 19, ``forward_unit.sv:347``), a survivor while the unit was
   tested only inside the top.
