@@ -83,9 +83,10 @@ $(addprefix eco-,$(PARTITIONS)): eco-%: final-%
 	$(call FINISH_VARIANT,$*,eco)
 
 # ECO pixel_ready on the forward unit's timing ECO layout, which make
-# eco-forward_unit writes, as the variant pixel_ready. The ECO's RTL is
-# synthesized in the same variant, as the netlist that the layout is proved
-# equal to.
+# eco-forward_unit writes, as the variant pixel_ready, with the setup that its
+# whole route leaves repaired by threshold flavors on the routed wires. The
+# ECO's RTL is synthesized in the same variant, as the netlist that the layout
+# is proved equal to.
 .PHONY: synth-pixel-ready pixel-ready-forward_unit
 synth-pixel-ready: eco-rtl
 	$(call ORFS,forward_unit) FLOW_VARIANT=pixel_ready synth \
@@ -94,6 +95,8 @@ synth-pixel-ready: eco-rtl
 pixel-ready-forward_unit: synth-pixel-ready
 	$(call ORFS,forward_unit) FLOW_VARIANT=pixel_ready run RUN_SCRIPT=$(FLOW_REPO)/eco/forward_unit_pixel_ready.tcl \
 		ECO_SOURCE=$(call ECO_RESULTS,forward_unit) RUN_LOG_NAME_STEM=6_eco
+	$(call ORFS,forward_unit) FLOW_VARIANT=pixel_ready run RUN_SCRIPT=$(FLOW_REPO)/flow/setup_vt_swap.tcl \
+		RUN_LOG_NAME_STEM=6_eco_vt_swap
 	$(call FINISH_VARIANT,forward_unit,pixel_ready)
 
 # The ECO's routing check must fail on a copy of the forward unit's ECO layout
