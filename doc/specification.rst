@@ -621,6 +621,16 @@ before the ECO's repair. The offset comes from wire and the buffers' delay
 scales with the corner, so about 17 to 23 ps of it remains at FF, which
 flat timing reports with the stations and engine registers.
 
+The stations' valid and first registers are ungated and hang on leaves of
+the top's tree, while their data registers sit behind the stations' clock
+gates. After the ECO's whole route the east pair came 28 ps after its data
+registers at SS (R51). The ECO therefore ends by giving the leaf buffer of
+each pair its SLVT flavor, which keeps the cell's footprint and pins, so the
+routed wires stand. The engines' branch to ``u_plane1`` is the shortest, and
+the west station's data registers and the registers of ``u_plane2`` and
+``u_plane3`` come about 40 ps after it at SS, which is the spread that
+remains.
+
 The top fixes its tree builder's first four levels, so in the small gated
 trees (the spectrum and wavenumber write registers, the variance unit's
 capture registers) the last buffers stay on the H-tree's branch points, up
