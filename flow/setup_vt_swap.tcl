@@ -5,7 +5,10 @@
 # cell. The flavors share footprint and pins, which is checked here for every
 # swap, so the routed wires stand. The repair is timed on parasitics extracted
 # from those wires, in mission mode as sign-off times it. Registers, clock
-# gates and clock buffers keep their cells.
+# gates and clock buffers keep their cells. Extraction orders each net's wires
+# again, which drops the router's patches and changes how the GDS merge draws
+# some stubs (R52: four M2 stubs short by 6 nm, which LVS found), so the swaps
+# are made on a second copy of the database as the router wrote it.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 read_lef $::env(TECH_LEF)
@@ -95,7 +98,7 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set before [dict get $masters [$inst getName]]
   set after [$inst getMaster]
@@ -105,14 +108,21 @@ foreach inst [$block getInsts] {
     utl::error FLW 1084 "[$inst getName]: [$before getName] and [$after getName] differ in footprint or pins."
   }
   utl::info FLW 1085 "[$inst getName]: [$before getName] to [$after getName]."
-  incr swapped
+  dict set swaps [$inst getName] [$after getName]
 }
-utl::info FLW 1086 "$swapped cells take a faster flavor of their own cell."
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 1087 "The repair added or removed cells."
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# ROUTED COPY
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master_name} $swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master_name]
+}
+utl::info FLW 1086 "[dict size $swaps] cells take a faster flavor of their own cell."
 file delete $spef
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
