@@ -97,7 +97,7 @@ the changed section Clock insertion.
      - In the scan capture cycle the word-clock flops and the core flops run on ``core_clk``, but neither mode times the paths between them: a Gray pointer flop clocked 150 ps early fails hold into its synchronizer.
      - medium
      - First fix: the ``shift`` mode fixed only ``test_mode`` and left ``scan_en`` free, so that those paths were timed on ``core_clk``; the flow, which times ``func``, did not repair them, and the read pointer missed hold into its synchronizer by 670.6 ps at SS (R17). Now ``shift`` holds ``scan_en`` at 1, as the specification defines it, and cuts the hold check at that synchronizer's first-stage D pins, which take nothing in shift (proved on the final netlist). With the test clock moved to the mean arrival (R21) the write pointer's synchronizer is cut the same way. Flat timing times the capture cycle as a mode of its own: the shift constraints with ``scan_en`` at 0 and that cut lifted, since the proof holds only with scan enable high, at SS and FF for setup and hold, over the paths between the test clock mux's tree and the core flops (R29). A hold miss there needs delay on the pointer and storage paths into the other tree, made by a hold repair in that mode: the flow times ``func`` with the two clocks asynchronous and never repairs them, and in ``func`` that delay only has to stay within the crossings' bound of one core period without clock latency.
-     - ``make shift-proof``; sign-off timing in ``shift`` at SS and FF; flat timing in ``capture`` at SS and FF (R51 passes, hold +2.2 ps at FF after the ECO's RVT gates ahead of the read pointer's first stage; R50 -1.7 ps)
+     - ``make shift-proof``; sign-off timing in ``shift`` at SS and FF; flat timing in ``capture`` at SS and FF (R51 and R52 pass, hold +2.2 ps at FF after the ECO's RVT gates ahead of the read pointer's first stage; R50 -1.7 ps)
    * - DR-15
      - The plan's 17-bit bracket arithmetic overflows on the upper side: seed 65535 plus a half-width of 65535 needs 17 bits unsigned, 18 signed.
      - low
@@ -142,7 +142,7 @@ the changed section Clock insertion.
      - A boundary register 40 ps after the mean passes the 47.05 ps port check but sits 40 ps from a station at the mean, against 30 ps. R26 uses 22 ps of the 30 inside the engine, and balancing on latest rather than mean arrival moves the engines 8 ps against the forward unit.
      - medium
      - Open. Engine boundary registers within 20 ps of the mean at every corner, the views' insertion defined as the port registers' mean, and the stations' offset reported.
-     - flat timing spread at SS, TT and FF (open)
+     - flat timing spread at SS, TT and FF (open; R52 43.6, 40.0 and 39.7 ps)
    * - DR-24
      - With the gates beside the clock pin their clock arrives at 49 ps (engine) and 69 ps (forward unit), while the latest launching registers arrive at 258 and 292 ps. An enable path then has 693 and 679 ps less the gate's setup and a wire of up to 300 um, below the plan's 700 ps stage rule.
      - medium
@@ -172,7 +172,7 @@ the changed section Clock insertion.
      - The top's sign-off misses setup by 30.7 ps at SS from ``variance_engine[0]`` to ``variance_dark`` (R23, 7 endpoints). At a plane's load the engine count is decoded, fanned out to a select over the capture registers at the four engines' sum pins, and the selected ``S1`` is compared with zero in the same cycle, 732 ps of data path (R28). The ``S2`` select into ``square_selected`` is as late (R25 at global routing: +1.3 ps against +1.7 ps), so the compare is not the only cause.
      - medium
      - The dark flag is registered at capture. The sums of engines 1 to 3 are selected into local registers while the previous plane is squared, by a select bit that each engine decodes beside its capture registers, and engine 0 loads from its own. No cycle count or result changes.
-     - bench, all 12 runs at the top (51,034 frame cycles), among them ``dark``; mutants at the top, two of them in the change, both caught; R32 trial of the top at the tree build (u_variance +116.6 ps, R25 -53.5 ps) and global routing; top sign-off slack (R50 passes, setup +4.7 ps at SS)
+     - bench, all 12 runs at the top (51,034 frame cycles), among them ``dark``; mutants at the top, two of them in the change, both caught; R32 trial of the top at the tree build (u_variance +116.6 ps, R25 -53.5 ps) and global routing; top sign-off slack (R52 passes, setup +4.5 ps at SS)
    * - DR-30
      - The first repeaters are spread to keep one tap's repeaters off one stretch of rail, but at the top's worst VSS drop eight of the ten port-leaf repeaters go back beside their tap, and the two that move go the same way by the same 5 um, so they still share a rail.
      - medium
@@ -182,7 +182,7 @@ the changed section Clock insertion.
      - A moved result-link leaf takes its clock through a repeater, about 19 ps at SS, so a branch chosen at the mean plus 35 ps would put its registers at the mean plus 54 ps, outside the 47.05 ps window.
      - medium
      - The port step chooses the tap earlier by the repeater's delay (20 ps at the top), and the specification now says so. Port skew is checked at every corner after the tree.
-     - R41, R44 and R50 sign-off: port skew passes (R50 46.3 ps; R49, after a fresh global route in the ECO, 48.6 ps); R44 tree build: port registers -23.7 to +29.1 ps
+     - R41, R44, R50 and R52 sign-off: port skew passes (R52 46.4 ps, R50 46.3 ps; R49, after a fresh global route in the ECO, 48.6 ps); R44 tree build: port registers -23.7 to +29.1 ps
    * - DR-32
      - As listed, a register re-hung from a branch net to a leaf moves one leaf stage later after the SRAM branches are set, and if it were an SRAM's earliest read register the SRAM's lead would grow from 20 to about 39 ps.
      - low
@@ -202,7 +202,7 @@ the changed section Clock insertion.
      - The ECO aligns the levels at SS with delay buffers, but the offset comes from wire and is about the same at every corner (R44 flat timing: 59.6 ps at SS, 57 ps at FF), while a buffer link of 20.6 ps at SS gives 12 to 14 ps at FF. Three links leave 3 ps at SS and 17 to 23 ps at FF. Five links would take the engine sums into the top from +98.8 ps to about -4 ps of setup at SS.
      - medium
      - The alignment is made at SS alone and stops after one measured chain, and the specification says so and gives the remainder at FF. The remainder is judged by flat timing's spread at FF against 30 ps.
-     - flat timing spread and hold at FF after the ECO (open)
+     - flat timing spread and hold at FF after the ECO (open; R52 spread 39.7 ps, hold +3.5 ps)
    * - DR-36
      - The section's figures do not add up: from 9.7 ps at the tree build, a branch 50 to 64 ps faster and a top 10 ps faster cannot give 64.8 ps.
      - low
@@ -212,7 +212,7 @@ the changed section Clock insertion.
      - Ten repeaters at k times 5 um across the rows put a trunk of about 50 um on the tap's net after the tree builder balanced it, which the section says a repeater is there to avoid. A trial tree build on R44's placement took the tap's load from 30.4 to 35.7 fF and the next tree buffer's delay from 91.8 to 106.0 ps.
      - medium
      - The k-th repeater steps k times two rows (0.54 um), so ten repeaters stand within 5.4 um of their tap, each on rails of its own. On R44's placement the trial tree build gives port registers -23.7 to +29.5 ps (R44 -23.7 to +29.1 ps), its global routing setup +1.0 ps and hold +32.0 ps with no overflow (R44 +0.8 and +25.1 ps), and a PDNSim probe of R44's layout with the repeaters at those rows gives a worst VSS drop of 10.6 mV, 1.52% (R44 2.152%; with 5 um steps 1.46%).
-     - trial tree build on R44's placement; top sign-off ir (R49 and R50 pass, VSS 1.562% and 1.541%)
+     - trial tree build on R44's placement; top sign-off ir (R49, R50 and R52 pass, VSS 1.562%, 1.541% and 1.542%)
    * - DR-38
      - The rail listing does not judge a strap column, so repeaters stacked up the row ends beside a macro pass it. A repeater whose across-rows leg is short can still step along the rows into a macro and be legalized back, and repeaters capped at half way to equally near leaves stack. The flow lists such pairs and takes no action.
      - medium
