@@ -4,8 +4,8 @@
 # of the pixel_ready register, and eight gates ahead of the pixel_ready
 # register's D pin, which clear it in the cycle after the
 # frame's last pixel and in the first cycle of a reset. The gates take filler
-# sites, every other cell stays where it is, and the block is routed again on
-# that placement. The result is the variant's 6_1_fill.odb, from which the
+# sites, every other cell stays where it is, rail ends far from a strap get
+# straps of their own, and the block is routed again on that placement. The result is the variant's 6_1_fill.odb, from which the
 # flow's final report and GDS merge run as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -334,6 +334,129 @@ gate_cell $block pixel_ready_next_gate AND2x2_ASAP7_75t_R [pins_center [list $re
 utl::info FLW 1068 "pixel_ready's D net [$ready_d_net getName] gated by the frame's last transfer and [$reset_d_net getName]."
 global_connect
 check_placement -verbose
+
+# RAIL-END STRAPS
+# The M5 straps stand a pitch apart, so a rail between two of them is never
+# more than half a pitch from a via stack. Rows that end at the core's east
+# edge or at an SRAM's halo can run on for nearly a whole pitch past their
+# last stack, and the clock cells at those ends drew the block's worst drop
+# (R52: delaybuf_2_core_clk at the east edge and sram_clock_buffer_1 beside
+# bank 1). Each such rail end gets a copy of its last stack's strap half a
+# pitch nearer, with the same vias, over the rows that need it. The signal
+# wires are all routed again below, around the new shapes.
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list $via [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set straps {}
+  set rails {}
+  set rails_at {}
+  set stacks {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        lassign [via_layers $box] via bottom top
+        lappend vias [list $x $y $via $bottom [$box getWireShapeType]]
+        if {$bottom eq "M2"} {
+          dict lappend stacks $y $x
+        }
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M2 {
+          if {[$box getDX] > [$box getDY]} {
+            lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict lappend rails_at [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+          }
+        }
+        M5 {
+          dict lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] $box
+        }
+      }
+    }
+  }
+  set centers [lsort -integer [dict keys $straps]]
+  if {[llength $centers] < 2 || ![llength $rails]} {
+    utl::error FLW 1089 "$supply has [llength $centers] M5 straps and [llength $rails] M2 rails; the rail-end straps need the core grid."
+  }
+  set pitch [expr {[lindex $centers 1] - [lindex $centers 0]}]
+  set half [expr {$pitch / 2}]
+
+  # Rail ends beyond half a pitch
+  set needs {}
+  foreach rail $rails {
+    lassign $rail x_low x_high y
+    set on_rail {}
+    if {[dict exists $stacks $y]} {
+      foreach x [dict get $stacks $y] {
+        if {$x >= $x_low && $x <= $x_high} {
+          lappend on_rail $x
+        }
+      }
+    }
+    if {![llength $on_rail]} continue
+    set on_rail [lsort -integer $on_rail]
+    set first [lindex $on_rail 0]
+    set last [lindex $on_rail end]
+    if {$first - $x_low > $half} {
+      dict lappend needs [list $first [expr {$first - $half}]] $y
+    }
+    if {$x_high - $last > $half} {
+      dict lappend needs [list $last [expr {$last + $half}]] $y
+    }
+  }
+
+  # Copies
+  set copy [odb::dbSWire_create $net ROUTED]
+  dict for {pair ys} $needs {
+    lassign $pair source target
+    set shift [expr {$target - $source}]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    set added 0
+    foreach entry $vias {
+      lassign $entry x y via bottom type
+      if {$x != $source || $y < $y_low || $y > $y_high} continue
+      if {$bottom ne "M5"} {
+        set landed 0
+        if {[dict exists $rails_at $y]} {
+          foreach span [dict get $rails_at $y] {
+            lassign $span x_low x_high
+            if {$target - $half / 4 >= $x_low && $target + $half / 4 <= $x_high} {
+              set landed 1
+              break
+            }
+          }
+        }
+        if {!$landed} continue
+      }
+      odb::dbSBox_create $copy $via $target $y $type
+      incr added
+    }
+    if {![dict exists $straps $source]} {
+      utl::error FLW 1091 "No $supply M5 strap is centred on the via stacks at x [format %.3f [$block dbuToMicrons $source]]."
+    }
+    set margin [expr {$half / 20}]
+    foreach box [dict get $straps $source] {
+      set low [expr {max([$box yMin], $y_low - $margin)}]
+      set high [expr {min([$box yMax], $y_high + $margin)}]
+      if {$high <= $low} continue
+      odb::dbSBox_create $copy [$box getTechLayer] [expr {[$box xMin] + $shift}] $low \
+        [expr {[$box xMax] + $shift}] $high [$box getWireShapeType] [$box getDirection] [$box getDX]
+    }
+    utl::info FLW 1090 "$supply strap at x [format %.3f [$block dbuToMicrons $target]] from\
+      y [format %.3f [$block dbuToMicrons $y_low]] to [format %.3f [$block dbuToMicrons $y_high]]:\
+      [llength $ys] rail ends, $added vias, copied from the strap at x [format %.3f [$block dbuToMicrons $source]]."
+  }
+}
 
 # REROUTE
 # Every signal net loses its wires and the block is routed again from global
