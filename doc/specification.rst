@@ -789,6 +789,15 @@ M6 straps. The top adds M7 straps and an M8/M9 mesh, fed by VDD and VSS bumps
 50 um apart, each modelled as source points on the straps under a 16 um pad.
 The SRAMs get M5 and M6 straps over them.
 
+The M5 straps stand 5.4 um apart, so a rail between two of them is at most
+2.7 um from a via stack. A rail that ends at the core's edge or at an SRAM's
+halo can run on for up to 5.3 um past its last stack. In the forward unit
+the clock buffers beside the clock pin and the SRAMs' clock pins stand at
+such ends. Its ECO, which routes the block again, gives every rail end more
+than half a pitch past its last stack a strap pair half a pitch nearer,
+with the same via stacks: at the east edge, on both sides of the channel
+between banks 0 and 1 (and 4 and 5), and east of banks 3 and 7.
+
 VDDA is a net of its own, tied to no core rail. Over the PHY, M8 and M9 carry a
 dense VDDA and VSS mesh, fed by two VDDA and two VSS bumps on a local pitch
 above the PHY. The VDDA resistance from its bumps to the PHY's pins is held
