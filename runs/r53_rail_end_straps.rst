@@ -177,10 +177,17 @@ helps:
 - the region's clock gate in LVT on R53's route: own insertion 7.5 ps less,
   but the FFT stage-3 multiplier's path, whose end register that gate
   clocks, then missed setup by 5.8 ps at SS (SLVT: 12.5 ps), and the setup
-  step has no faster flavor left on it.
+  step has no faster flavor left on it;
+- a wider wire for ``clknet_2_1_0``, estimated by halving its resistance
+  and raising its capacitance by a fifth in a copy of R53's SPEF: own
+  insertion 7.5 ps less, setup unchanged, but the hold from that branch's
+  360 registers into the scan input of ``u_fft.g_stage[3].u_stage.count[3]``
+  falls from +7.8 to -0.1 ps at FF.
 
 The clock tree is frozen by the ECO's configuration, so its branch cannot be
-rebuilt there. The miss stands with its figure.
+rebuilt there. A wider wire on that net would need hold repair on the scan
+inputs that its registers feed, and a route of its own. The miss stands
+with its figure.
 
 Not run
 -------
