@@ -165,8 +165,7 @@ the frozen databases from it:
   signs the top off with it, with no frozen table, since the top's database
   is a copy. `make signoff` runs them in place of the frozen configurations.
 - R49's layouts (commit 1ad2aae) carry only the first change. Its patch and
-  script are those of that commit. R52's layouts (commit 5bb376f) carry no
-  rail-end straps.
+  script are those of that commit.
 
 ## Open items
 
