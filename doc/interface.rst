@@ -391,6 +391,13 @@ after a core reset and wrapping at 16 bits. An accepted frame that is later cut
 short keeps its number, so frame records can skip numbers. Counters saturate and are cleared only by a core reset. Counter
 fields in a record are taken when the record is queued.
 
+The search cycles of a frame record count core cycles from the cycle in which
+the controller takes the frame's full spectrum half to the cycle in which the
+record is queued. A search takes exactly 51,034 cycles with ``SAMPLE_WIDTH``
+at 10, so a record that finds room in the result FIFO at once reports 51,034.
+A record that waits for room adds the wait, and the field saturates at
+65,535. Status records carry 0 there.
+
 .. list-table::
    :header-rows: 1
 

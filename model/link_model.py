@@ -29,6 +29,12 @@ RECORD_STATUS = 2
 RESULT_RECORDS = 4
 STATUS_WAITING = 15
 
+# Search cycles of a frame record that finds room at once, by SAMPLE_WIDTH. A
+# record that waits for room is taken as saturated, so a case must hold it
+# back for more than 14,501 cycles.
+SEARCH_CYCLES = {10: 51034}
+SEARCH_CYCLES_SATURATED = 0xFFFF
+
 MASK64 = (1 << 64) - 1
 
 
@@ -97,6 +103,7 @@ class FrameResult:
         self.depth = depth
         self.nv = nv
         self.dark = dark
+        self.waited = False
 
 
 # DEVICE
@@ -318,6 +325,8 @@ class PlacerDhr:
         """Queue waiting records while there is room; a frame record goes before a status record."""
         while True:
             if self.ready_held and self.fifo_records >= RESULT_RECORDS:
+                for result in self.finished:
+                    result.waited = True
                 return
             if self.finished:
                 self.queue(self.frame_record(self.finished.pop(0)))
@@ -336,17 +345,18 @@ class PlacerDhr:
         self.status_pending = min(self.status_pending + 1, STATUS_WAITING)
         self.drain()
 
-    def word1(self):
-        return ((self.dropped << 16) | (self.malformed << 32) | (self.refusals << 48)
+    def word1(self, cycles=0):
+        return (cycles | (self.dropped << 16) | (self.malformed << 32) | (self.refusals << 48)
                 | (self.overflows << 56) | (int(self.kz_valid) << 60) | (int(self.phasor_valid) << 61)
                 | (self.run << 62) | (self.locked << 63))
 
     def frame_record(self, result):
         word0 = (result.depth | (result.nv << 16) | (int(result.dark) << 44)
                  | (RECORD_FRAME << 45) | (result.number << 48))
-        note = "frame %d: depth %d, NV %d%s" % (result.number, result.depth, result.nv,
-                                                ", dark" if result.dark else "")
-        return Record(word0, self.word1(), RECORD_FRAME, note)
+        cycles = SEARCH_CYCLES_SATURATED if result.waited else SEARCH_CYCLES[self.width]
+        note = "frame %d: depth %d, NV %d%s, search cycles %d" % (result.number, result.depth, result.nv,
+                                                                  ", dark" if result.dark else "", cycles)
+        return Record(word0, self.word1(cycles), RECORD_FRAME, note)
 
     def status_record(self):
         word0 = (RECORD_STATUS << 45) | (self.accepted << 48)

@@ -31,11 +31,14 @@ READY_ALWAYS = 0
 READY_HELD = 1
 READY_RANDOM = 2
 
-MASK_COMPARE = 0xFC                  # every byte of word 1 but the search cycles
+MASK_COMPARE = 0xFF                  # every byte of word 1
 MASK_OVERFLOW = 0x4C | 0x80          # dropped and refusals, and a nonzero overflow field
 
 WAIT_CYCLES = 250000                 # longer than a frame's transform and search
 QUEUE_WORDS = 16                     # frame words before a cut, at 4 ns
+CUT_WORDS = 40                       # frame words before a link reset
+LINK_RESET_OFFSETS = 9               # core cycles in a word cycle, rounded up
+SPECTRUM_DONE_CYCLES = 9000          # after a frame's last word: transform and slack
 
 SIDEBAND = scenes.COLUMN_OFFSET | (scenes.ROW_OFFSET << 8)
 SIDEBAND_LATER = 0x0B05
@@ -65,6 +68,7 @@ class Case:
         self.steps = []
         self.expected = 0
         self.arrived = 0
+        self.ready_mode = READY_ALWAYS
 
     # SCRIPT LINES
 
@@ -76,6 +80,9 @@ class Case:
 
     def flush(self, mask=MASK_COMPARE):
         for record in self.device.records[self.expected:]:
+            if record.kind == link.RECORD_FRAME and self.ready_mode == READY_RANDOM:
+                raise ValueError("%s: frame record under random result_ready, search cycles unknown"
+                                 % self.name)
             self.line(OP_EXPECT0, 0, record.word0)
             self.line(OP_EXPECT1, mask, record.word1)
             self.step("expect %s" % record.note)
@@ -96,6 +103,7 @@ class Case:
     def ready(self, mode):
         self.device.set_ready_held(mode == READY_HELD)
         self.flush()
+        self.ready_mode = mode
         self.line(OP_READY, mode)
         self.step("result_ready %s" % ("always 1", "held 0", "random")[mode])
 
@@ -326,6 +334,28 @@ def link_reset():
     case.wait()
     case.status()
     case.wait()
+
+    # A word's pixels leave the unpacker over several core cycles, so a reset
+    # that starts 0 to 8 cycles after the word leaves the PHY meets every cycle
+    # of a word transfer, with pixel_valid both high and low. The whole frame
+    # after each cut frame shows any pixel that reached the forward unit. Each
+    # search ends after the next frame has been cut, so its record counts that
+    # drop.
+    whole_frames = [(scenes.point_frame(40000), "point object at depth 40000"),
+                    (scenes.field_frame(30000), "40 scattered points at depth 30000"),
+                    (scenes.field_frame(38000), "40 scattered points at depth 38000")]
+    for offset in range(LINK_RESET_OFFSETS):
+        case.delay(SPECTRUM_DONE_CYCLES, "the last frame's spectrum is done")
+        case.frame(scenes.field_frame(34000), "frame: 40 scattered points", cut_after=CUT_WORDS,
+                   paced=False)
+        case.line(OP_DELAY, 0, offset)
+        case.step("%d core cycles after the last word leaves the PHY" % offset)
+        case.reset("link")
+        pixels, note = whole_frames[offset % len(whole_frames)]
+        case.frame(pixels, "frame: " + note, end=False, end_before=1 if offset else 0)
+    case.wait()
+    case.status()
+    case.wait()
     return case
 
 
@@ -403,7 +433,7 @@ def backpressure():
     case.step("frame 1's search has ended and waits for room")
     case.device.end_searches(1)
     case.status()
-    case.delay(2000, "both halves held")
+    case.delay(16000, "both halves held, and frame 1's search cycles saturate")
     case.ready(READY_ALWAYS)
     case.wait()
 
