@@ -75,9 +75,9 @@ named (runs/index.rst), function figures from the CI run named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass at every level | CI, commit 344630f |
-| longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 344630f, workload run |
-| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | R54's sign-offs of the forward unit and the top with ECO pixel_ready at commit dab722a (forward survivors 27, 90, 91, 105, 108), and the mutant run of commit eccb5a7 (engine) |
+| bench, 12 runs on the RTL | all pass | all pass at every level; every frame record's search cycles compared with the model's | CI, commit 8e10cfe |
+| longest six-pass search (bench_frame_cycles) | at most 53,125 cycles | 51,034 | CI, commit 8e10cfe, workload run |
+| mutants caught, all / control | 85% / 70% | top 100% / 90%, engine 93% / 85%, forward 97% / 80% (93% / 80% by the top's bench alone) | CI, commit 8e10cfe (forward survivors 27, 90, 91, 105, 108; top survivors 100, 110; R54's sign-offs at commit dab722a the same) |
 | RTL coverage, lines / branches | 90% / 90% | top 98.3% / 96.0%, engine 100% / 100%, forward 97.5% / 93.7% | R54's sign-offs of the ECO configurations at commit dab722a (top, forward unit), CI (engine) |
 | no unknown control output after reset (Icarus) | none | none in 839 cycles | tests/xcheck, CI |
 | plane engine, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.6 ps, hold +3.9 ps at FF, port skew 12.8 ps, from a clean checkout | R49, the frozen RTL (R45 `make signoff` of commit 8b284e7 the same; R38 at commit aa7765a the same; R31 at commit 1022604: +15.9 ps, +7.2 ps, 24.1 ps; R25, R23, R21, R19, R18, R16, R10: SIGNOFF PASS with the stock trees) |
@@ -329,5 +329,5 @@ the forward unit's ports, the four-state simulation, the flow through placement 
 floorplan and scan check (and that check on a bad configuration, where it must
 fail), a scan flush of the engine's placed chains (and of a cut chain, which
 must fail), a negative case of the shift exception proof, and `signoff run
---early` at every level. `.ci/run` of commit 344630f passed all 22 steps in 23 minutes, run from a clean clone with an empty HOME.
+--early` at every level. `.ci/run` of commit 8e10cfe passed all 22 steps in 24 minutes, run from a clean clone with an empty HOME.
 `build/` is a link to a folder outside the checkout and is not committed.
