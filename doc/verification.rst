@@ -127,8 +127,8 @@ Tests added for survivors
 - Every frame record's search cycles are compared with the model's: 51,034
   for a record that finds room, and 65,535 for the ``backpressure`` case's
   record, which waits for room longer than the 14,501 cycles that saturate
-  the field. Before, the field went unchecked, and a search counter that
-  stopped counting (``focus_controller.sv:175``) passed every run.
+  the field. A search counter that stops counting
+  (``focus_controller.sv:175``) fails nine of the twelve runs.
 - The ``link_reset`` case also cuts nine frames with a link reset that
   starts 0 to 8 core cycles after the frame's last word leaves the PHY, so
   that the reset meets every cycle of a word's pixels, and sends a whole
@@ -136,7 +136,7 @@ Tests added for survivors
   or release (``pixel_unpacker.sv:134``) offers the forward unit a pixel
   with ``pixel_first`` in every cycle of the reset. The unit starts a frame
   on it and waits for pixels that never come, and every later header is
-  dropped. In a trial, the core reset and both resets together at the same
+  dropped, so ``link_reset`` fails. In a trial, the core reset and both resets together at the same
   nine offsets did not show this fault. The unpacker leaves those resets
   two cycles before the forward unit's ``pixel_ready`` rises, and its first
   cycle out of reset clears ``pixel_valid``.
